@@ -1,0 +1,279 @@
+Pipal-TJA interface
+===================
+
+This is what the integration and the testbench see of ``pipal_tja``: its
+ports, the ring's frames and registers, a job from start to end, and the
+outcome wherever two requests meet on one resource or a reset cuts a transfer.
+Times are in cycles of the clock named.
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ==============================================
+port                   dir  width  clock       function
+=====================  ===  =====  ==========  ==============================================
+``core_clk``           in   1      --          core clock, 1.2 GHz
+``core_rst_n``         in   1      async       core domain reset, active low
+``ring_clk``           in   1      --          ring clock, 250 MHz
+``ring_rst_n``         in   1      async       ring domain reset, active low
+``in_tvalid``          in   1      core_clk    ingress beat valid
+``in_tready``          out  1      core_clk    ingress beat accepted
+``in_tdata``           in   128    core_clk    four keys, key ``j`` in bits ``32j+31:32j``
+``in_tkeep``           in   16     core_clk    byte enables, four per key
+``in_tlast``           in   1      core_clk    last beat of a block
+``in_tuser``           in   1      core_clk    1 for an inner block, 0 for an outer block
+``out_tvalid``         out  1      core_clk    egress beat valid
+``out_tready``         in   1      core_clk    egress beat accepted
+``out_tdata``          out  128    core_clk    two pairs, older in bits 63:0
+``out_tkeep``          out  16     core_clk    byte enables, eight per pair
+``out_tlast``          out  1      core_clk    last beat of a job
+``ring_in_valid``      in   1      ring_clk    ring byte valid from the previous node
+``ring_in_ready``      out  1      ring_clk    ring byte accepted
+``ring_in_data``       in   8      ring_clk    ring byte
+``ring_in_first``      in   1      ring_clk    first byte of a frame
+``ring_in_last``       in   1      ring_clk    last byte of a frame
+``ring_out_valid``     out  1      ring_clk    ring byte valid to the next node
+``ring_out_ready``     in   1      ring_clk    ring byte accepted by the next node
+``ring_out_data``      out  8      ring_clk    ring byte
+``ring_out_first``     out  1      ring_clk    first byte of a frame
+``ring_out_last``      out  1      ring_clk    last byte of a frame
+``scan_en``            in   1      --          scan shift enable, 0 in func
+``scan_mode``          in   1      --          test mode, 0 in func
+``scan_in``            in   16     --          chain inputs, 0 to 14 on core_clk, 15 on ring_clk
+``scan_out``           out  16     --          chain outputs
+=====================  ===  =====  ==========  ==============================================
+
+Both streams follow AXI4-Stream: a beat transfers at a rising edge where valid
+and ready are both high, and a source holds its valid, data, keep, last and
+user stable until the transfer. The ring uses the same rule on its own clock.
+Every output comes straight from a register, and every input goes to a
+register with little logic in front.
+
+Ingress stream
+--------------
+
+A key occupies one 32-bit lane. Lane ``j`` holds a key when
+``in_tkeep[4j+3:4j]`` is ``4'hF`` and is empty when it is ``4'h0``. Keys are
+taken in lane order, so a beat with keys in lanes 0 and 2 gives two keys, lane
+0 first. The block ends with the beat that has ``in_tlast`` high, which may
+carry no key at all.
+
+The DMA sends the blocks of a job in the order given in doc/plan.rst (Job
+model): each outer block, then every inner block, for every outer block. It
+sends nothing for a job whose ``OUTER_LEN`` or ``INNER_LEN`` is zero.
+
+``in_tready`` is low outside a job and may be low at any time during one. It
+stays low after the last block of a job until the next job starts, so no beat
+of a later job is taken early.
+
+``STREAM_ERROR`` is set, and the job still ends, when a lane's four keep bits
+differ, when a block has more than 256 keys (the rest are dropped) or when
+``in_tuser`` differs from the block type that the order gives. A block with
+fewer keys than the configured lengths imply is taken as that short block.
+
+Egress stream
+-------------
+
+A pair is 64 bits, ``{outer OID[31:0], inner OID[31:0]}``, with the outer OID
+in the upper half. A beat carries two pairs, the older one in
+``out_tdata[63:0]``.
+
+=====================  ===============  ============  =========================
+beat                   ``out_tkeep``    ``out_tlast``  data
+=====================  ===============  ============  =========================
+two pairs              ``16'hFFFF``     0 or 1        both halves
+last beat, one pair    ``16'h00FF``     1             ``out_tdata[63:0]``
+job without pairs      ``16'h0000``     1             undefined
+=====================  ===============  ============  =========================
+
+Every job ends with exactly one beat with ``out_tlast`` high, and only the
+last beat of a job can carry a single pair. Pair order is the one in
+doc/plan.rst (Output order). ``out_tdata[127:64]`` is undefined in a beat with
+``out_tkeep = 16'h00FF``.
+
+Ring frames
+-----------
+
+A frame has six bytes. ``ring_*_first`` is high on byte 0 alone and
+``ring_*_last`` on byte 5 alone.
+
+======  ====================================================================
+byte    content
+======  ====================================================================
+0       header: bit 7 ``WRITE``, bit 6 ``DONE``, bit 5 ``ERROR``, bit 4
+        reserved (passed on unchanged), bits 3:0 ``HOP``
+1       register address
+2 .. 5  data, least significant byte first
+======  ====================================================================
+
+The host sends a frame with ``DONE = 0``, ``ERROR = 0`` and ``HOP`` set to the
+position of the target copy on the ring (0 for the first). Each node receives
+a whole frame before it sends any byte of it, and then sends it on as follows.
+
+=====================================  =========================================
+frame as received                      frame as sent on
+=====================================  =========================================
+``DONE = 1``                           unchanged
+``DONE = 0``, ``HOP > 0``              ``HOP`` decremented, rest unchanged
+``DONE = 0``, ``HOP = 0``, read        ``DONE = 1``, data = register value;
+                                       ``ERROR = 1`` and data 0 for an
+                                       unknown address
+``DONE = 0``, ``HOP = 0``, write       ``DONE = 1``, data unchanged; the
+                                       register is written, or ``ERROR = 1``
+                                       and nothing is written if the address
+                                       is unknown or read-only or the write
+                                       is refused
+=====================================  =========================================
+
+A frame whose last byte comes before byte 5, or that has a sixth byte without
+``ring_in_last``, is malformed. The node discards it and everything up to the
+next byte with ``ring_in_first``. A byte with ``ring_in_first`` always starts
+a new frame, and a partial frame before it is discarded. Discarded bytes are
+not sent on.
+
+Frames leave a node in the order they arrived. The node holds one frame:
+``ring_in_ready`` is low from the frame's last byte until its own copy of the
+frame has left, and a byte is sent no earlier than the cycle after the frame
+was complete.
+
+Registers
+---------
+
+Every register is 32 bits. Unused bits read as 0 and are ignored on writes.
+
+=======  ===============  ======  ==============================================
+address  name             access  content
+=======  ===============  ======  ==============================================
+0x00     ``CTRL``         W       bit 0 ``START``: request a job; reads as 0
+0x01     ``STATUS``       R       see below
+0x02     ``OPERATOR``     RW      bits 2:0 ``OP``, bit 3 ``SIGNED``
+0x03     ``FILTER_LO``    RW      lowest inner key that passes the filter
+0x04     ``FILTER_HI``    RW      highest inner key that passes the filter
+0x05     ``OUTER_BASE``   RW      OID of the first outer key
+0x06     ``INNER_BASE``   RW      OID of the first inner key
+0x07     ``OUTER_LEN``    RW      keys in the outer relation
+0x08     ``INNER_LEN``    RW      keys in the inner relation
+0x09     ``PAIR_COUNT``   R       pairs sent by the last finished job
+0x0A     ``CYCLE_COUNT``  R       ``core_clk`` cycles from start to last beat
+                                  of the last finished job
+0x0B     ``STALL_COUNT``  R       cycles of the last finished job in which the
+                                  global stall was asserted
+0x0C     ``ID``           R       ``{8'h54, 8'h4A, GRID_ROWS[7:0], 8'h01}``
+=======  ===============  ======  ==============================================
+
+``OP`` codes: 0 EQ, 1 NE, 2 LT, 3 LE, 4 GT, 5 GE; the predicate is
+``outer OP inner``. Codes 6 and 7 match nothing. ``SIGNED = 1`` compares keys
+and filter bounds as two's-complement numbers.
+
+The configuration registers (0x02 to 0x08) are not reset by either reset.
+They hold no defined value at power-up, so the host writes all of them before
+the first start.
+
+``STATUS`` bits:
+
+===  ===================  ======================================================
+bit  name                 meaning
+===  ===================  ======================================================
+0    ``BUSY``             a job runs
+1    ``DONE``             the last job ended; cleared when the next starts
+2    ``START_PENDING``    a start request is in its handshake
+3    ``CORE_IN_RESET``    the core domain is in reset
+4    ``CORE_RESET_SEEN``  the core was reset since the last ``START`` write
+5    ``STREAM_ERROR``     the current or last job saw a malformed stream
+===  ===================  ======================================================
+
+``BUSY``, ``DONE``, ``STREAM_ERROR`` and ``CORE_IN_RESET`` cross from the core
+domain, so they follow the core's state by a few ``ring_clk`` cycles. After a
+job's last beat has been transferred, ``DONE`` reads 1 within 8 ``ring_clk``
+cycles and the counters hold the job's figures within 12.
+
+Running a job
+-------------
+
+1. Write ``OPERATOR``, ``FILTER_LO``, ``FILTER_HI``, ``OUTER_BASE``,
+   ``INNER_BASE``, ``OUTER_LEN`` and ``INNER_LEN``.
+2. Write ``CTRL`` with ``START`` = 1. ``START_PENDING`` is set, and ``BUSY``
+   follows once the core has taken the configuration.
+3. Send the key blocks on the ingress stream and take the pairs from the
+   egress stream. The two streams are independent, and egress may be stalled
+   at any time.
+4. The job ends when the beat with ``out_tlast`` has been transferred. Then
+   ``BUSY`` falls, ``DONE`` rises and the counters hold the job's figures.
+
+Where requests meet
+-------------------
+
+=============================================  ================================================
+case                                           outcome
+=============================================  ================================================
+``START`` while a job runs                     held pending, taken when the job ends
+``START`` while a start is pending             refused, frame returns ``ERROR = 1``
+configuration write while a start is pending   refused, frame returns ``ERROR = 1``, value kept
+configuration write while a job runs           accepted, applies to the next job
+two frames to one register                     executed in ring order
+read of a counter during a job                 returns the last finished job's figure
+ingress block while its bank is still read     ``in_tready`` low until the bank is released;
+                                               never a read and a write of one bank together
+pair buffer word                               read only after both halves are written;
+                                               never read and written in the same cycle
+two pairs for one egress beat                  older pair in ``out_tdata[63:0]``
+last pair of a job                             held until the job end is known, then sent
+                                               with ``out_tlast``
+=============================================  ================================================
+
+Resets
+------
+
+Each reset acts on its own domain alone. Its synchroniser makes it take
+effect at the second rising edge of the domain's clock after the pin falls,
+and end at the second rising edge after the pin rises. The clock must run
+throughout, and the pin must stay low for at least four cycles of that clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+===========================  =================================================================
+item                         outcome
+===========================  =================================================================
+``in_tready``                low from the second ``core_clk`` edge after ``core_rst_n`` falls
+                             until a job starts after the reset; a beat transferred before
+                             that edge is discarded
+``out_tvalid``               low from the same edge; a beat not yet transferred is lost,
+                             and the aborted job sends no ``out_tlast``
+running job                  aborted; its keys and pairs are lost, the core counters clear
+DMA                          must be reset with the core and must not send the rest of the
+                             aborted job
+ring                         keeps running; ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1,
+                             ``BUSY`` and ``DONE`` read 0, counter copies keep their values
+pending ``START``            dropped, never started; ``START_PENDING`` clears
+first cycle after reset      ``in_tvalid`` high is not taken (no job runs); a ``START``
+                             written after the reset runs a normal job
+===========================  =================================================================
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+===========================  =================================================================
+item                         outcome
+===========================  =================================================================
+``ring_in_ready``,           low from the second ``ring_clk`` edge after ``ring_rst_n`` falls
+``ring_out_valid``           until the second edge after it rises; a frame held in the node is
+                             lost, and a frame cut at the input is discarded downstream when
+                             the next first byte arrives
+after the reset              bytes are dropped up to a byte with ``ring_in_first``; a frame
+                             offered in the first cycle after the reset is taken once
+                             ``ring_in_ready`` rises, and executed
+configuration registers      keep their values
+counter copies               read 0 until the next job end
+running job                  continues with its captured configuration; both streams go on
+start request                dropped if the core has not sampled it; otherwise the job runs
+===========================  =================================================================
+
+Test pins
+---------
+
+In the functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is
+ignored. In shift mode both are 1 and both clocks run at 200 MHz. Chain ``k``
+runs from ``scan_in[k]`` to ``scan_out[k]``; chains 0 to 14 are clocked by
+``core_clk`` and chain 15 by ``ring_clk``. Every stage inverts. The chain
+lengths and orders are written by the flow into the scan report.

@@ -1,0 +1,607 @@
+Pipal-TJA specification
+=======================
+
+Pipal-TJA is the theta-join array of the query-offload accelerator. It joins an
+outer and an inner key column with a blocked nested loop and streams out the
+pairs of object identifiers (OIDs) that satisfy one comparison. The block is
+``pipal_tja``, a single flat ASAP7 macro clocked by ``core_clk`` at 1.2 GHz
+(833.333 ps) and programmed over a register ring on ``ring_clk`` (250 MHz,
+asynchronous to ``core_clk``). The chip carries four copies, one per DDR5-4800
+channel, and ``core_clk`` is half of the channel's 2.4 GHz clock.
+
+Only key columns enter the block. OIDs are dense, so a key's OID is the base
+of its relation plus the key's position in it, as in the decomposed storage
+model with virtual OIDs (Vaidya and Lee, *Vectorized Database Algorithms Using
+A Novel Multicontext Coarse-Grained FPGA*, section 1.1.1). The comparison runs
+on a grid of cells that hold outer keys while the inner keys stream past them,
+which is the systolic form of the non-equi-join of the same paper (section 4.4).
+
+The ports, registers and the outcome of every conflict seen from outside are in
+doc/interface.rst. This document explains how the block produces them.
+
+Sizes used below
+----------------
+
+======================  =========  ==========================================
+name                    value      meaning
+======================  =========  ==========================================
+``GRID_ROWS``           8          rows of the grid (8, 9 or 10 allowed)
+``CELLS``               64         ``8 * GRID_ROWS``, outer keys per pass
+``PASSES``              4          ``ceil(256 / CELLS)`` for a full block
+block                   256 keys   the unit that a key bank holds
+``FIFO_DEPTH``          18         row FIFO entries (16 in the array, 2 heads)
+``STAMP_BITS``          9          width of the stamp of a FIFO entry
+``SLOTS``               4          entries of the OID base table
+pair buffer             256 pairs  128 words of two pairs
+======================  =========  ==========================================
+
+``GRID_ROWS`` is the sizing parameter. It is set after the first synthesis to
+the value that comes nearest to the planned 50,000 placed cells (runs/ keeps
+the counts).
+
+Job model
+---------
+
+A job joins the outer relation with the inner relation under one operator. The
+host writes the configuration over the ring and then writes ``START``. The
+configuration is copied into the core domain when the job starts, so ring
+writes made during a job change only the next job.
+
+Both relations are cut into blocks of 256 keys, and the last block of a
+relation may be shorter. With ``NO = ceil(OUTER_LEN / 256)`` outer blocks and
+``NI = ceil(INNER_LEN / 256)`` inner blocks, the scan DMA sends the blocks in
+this order::
+
+    O0, I0, I1, ..., I(NI-1), O1, I0, I1, ..., I(NI-1), ..., O(NO-1), I0, ..., I(NI-1)
+
+Every inner block is therefore sent once for each outer block. A beat carries
+up to four keys, ``in_tuser[0]`` is 1 on inner blocks and 0 on outer blocks,
+and ``in_tlast`` marks the last beat of a block. The ingress follows this
+order from the configured lengths. It takes the block type from its position in
+the order, and ``in_tuser`` only checks it.
+
+Each (outer block, inner block) combination is a block pair. Block pairs run in
+the order in which their inner blocks arrive. For every block pair the array
+finds all (outer key ``o``, inner key ``i``) with ``o OP i`` true and ``i``
+inside the filter range, and emits ``{outer OID, inner OID}`` for each. The
+OIDs are
+
+* outer OID = ``OUTER_BASE + 256 * outer block + position in block``,
+* inner OID = ``INNER_BASE + 256 * inner block + position in block``,
+
+both modulo 2\ :sup:`32`.
+
+A job with ``OUTER_LEN`` or ``INNER_LEN`` equal to zero takes no keys. The DMA
+sends nothing for such a job, and it ends at once with the end-of-job beat
+described under Egress.
+
+Output order
+~~~~~~~~~~~~
+
+Pairs leave in this order, which the reference model in model/ reproduces bit
+for bit:
+
+1. block pair, in the order above;
+2. pass, where pass ``p`` covers outer positions ``p * CELLS`` to
+   ``p * CELLS + CELLS - 1`` of the outer block;
+3. inner position;
+4. outer position.
+
+The order depends on ``CELLS``. With 64 cells, outer key 70 of a block comes
+after every pair of outer keys 0 to 63 with any inner key of the same block
+pair, because it belongs to pass 1.
+
+Operators
+~~~~~~~~~
+
+The predicate is ``outer OP inner``. ``OP`` is one of EQ, NE, LT, LE, GT and
+GE, and ``SIGNED`` selects two's-complement or unsigned order. The inner range
+filter passes an inner key when ``FILTER_LO <= key <= FILTER_HI`` in the same
+signedness. A filtered key keeps its position, so the OIDs of later keys do
+not move, and it never matches. With ``FILTER_LO > FILTER_HI`` no inner key
+passes.
+
+Data flow
+---------
+
+Data flows from west to east. Ingress writes keys into the key banks, the
+sequencer reads them, the grid compares, the row FIFOs and the merge put the
+matches in order, and the pair buffer and egress send them out.
+
+================  =================================================================
+module            function
+================  =================================================================
+``tja_ingress``   AXI4-Stream slave, two beat registers, four-to-one serialiser,
+                  range filter, bank write control, block lengths
+``tja_keybuf``    one key bank around ``fakeram7_256x32`` (``u_outer0``,
+                  ``u_outer1``, ``u_inner0``, ``u_inner1``)
+``tja_seq``       bank ownership, block pair and pass counters, bank read
+                  addresses, shadow loading, OID base table writes, job start
+                  and end
+``tja_bcast``     inner read register ``key_q`` and shadow bus register, with
+                  their metadata
+``tja_grid``      ``GRID_ROWS`` rows of eight ``tja_cell``, the row output
+                  registers and the metadata delay line
+``tja_cell``      outer key, shadow key, inner key, comparator, match bit
+``tja_rowfifo``   one match FIFO per row with two head registers and registered
+                  almost-full flags
+``tja_merge``     two-pairs-per-cycle selection, stamp tracking, OID base table,
+                  OID rebuild, slot release
+``tja_pairbuf``   pair buffer around two ``fakeregfile_128x64`` (``u_low``,
+                  ``u_high``), job-end flush
+``tja_egress``    AXI4-Stream master with a three-entry output buffer
+``tja_ring``      ring node and configuration registers on ``ring_clk``
+``tja_cdc``       configuration capture, start handshake, status and counter
+                  crossings
+``tja_sync``      two-flop synchroniser
+``tja_reset_sync``  reset synchroniser
+``tja_clock_gate``  wrapper of an ``ICGx*`` cell
+================  =================================================================
+
+Ingress
+~~~~~~~
+
+The ingress holds up to two beats. ``in_tready`` is a register and is high
+while a job runs, a beat register is free and the bank that the next key goes
+to is owned by the ingress. A beat's keys are written into the bank one per
+cycle in lane order, so a full beat takes four cycles and a block of 256 keys
+takes 256 cycles, well inside the 1,056 cycles of a block pair.
+
+Lane ``j`` (``in_tdata[32j+31:32j]``) holds a key when ``in_tkeep[4j+3:4j]``
+is all ones, and is empty when it is all zeros. Keys are taken in lane order,
+and a block is complete at its ``in_tlast`` beat. The block's length is the
+number of keys taken, up to 256, and keys past 256 are dropped. A lane with
+mixed ``tkeep`` bits, a block longer than 256 keys, and a beat whose
+``in_tuser`` differs from the expected block type set ``STREAM_ERROR``; the
+job still ends normally.
+
+Inner keys pass the filter as they are written, and the result is kept as one
+valid bit per slot in a 256-bit register array beside each inner bank. The
+bit is read in step with the bank.
+
+Outer blocks alternate between ``u_outer0`` and ``u_outer1``, and inner blocks
+between ``u_inner0`` and ``u_inner1`` over the whole job. The ingress waits
+(``in_tready`` low) until the sequencer releases the bank that the next block
+goes to.
+
+Key banks and their ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is single-ported, so at any time it belongs either to the ingress
+(being written) or to the sequencer (being read). A bank goes to the
+sequencer once its block is complete and returns to the ingress when its last
+read is done:
+
+* an inner bank after the last inner read of the last pass of its block pair;
+* an outer bank after the shadow load of the last pass of the last block pair
+  that uses its outer block.
+
+With the stream order above this never deadlocks. The block after the next
+always goes to a bank that a running or finished block pair releases.
+
+The sequencer presents an address to a bank it reads in every cycle of a read
+phase, with ``ce_in`` high. During a stall it presents the address that the
+bank sampled at the previous edge, so the bank's output word is read again
+instead of being lost (finding R3). The sequencer holds two registers for this,
+the address sampled last and the next address, and the stall selects between
+them at the macro pin.
+
+Passes and the grid
+~~~~~~~~~~~~~~~~~~~
+
+The cell at row ``r`` and column ``c`` holds outer position
+``p * CELLS + 8r + c`` during pass ``p``, with a valid bit that is clear past
+the end of the outer block, so cells beyond a short block never match (R5).
+Each cell also holds a shadow copy of its outer key and valid bit for the next
+pass.
+
+An inner key is read from the inner bank, registered in ``u_bcast.key_q``, and
+then enters column 0 of every row in the same cycle. It moves one column east
+per cycle. Each cell compares its outer key with the inner key that it holds
+and passes the key and a match vector to the next column, which appends its
+own result. The row output register at the east end holds one 8-bit vector per
+inner key, bit ``c`` for column ``c``. A row writes its FIFO only for a
+non-zero vector.
+
+The cycles of one inner key with index ``i``, issued at cycle ``t`` with no
+stall, are:
+
+=========  ===========================================================
+cycle      what happens
+=========  ===========================================================
+t          sequencer presents address ``i`` to the inner bank
+t + 1      bank output holds key ``i``; its filter bit is registered
+t + 2      ``u_bcast.key_q`` holds key ``i``
+t + 3      column 0 of every row holds key ``i`` and compares
+t + 3 + c  column ``c`` holds key ``i``
+t + 11     row output registers hold the eight vectors
+t + 12     the FIFO entries are written
+=========  ===========================================================
+
+A pass streams every inner key of the block pair, one per cycle, and then
+drains the eight columns, so a pass of 256 inner keys takes 264 cycles. All
+cells copy their shadow into their outer key at the edge where the first key
+of the next pass enters column 0. The sequencer issues that key no earlier
+than eight cycles after the last key of the current pass, and only when the
+next pass's shadow load is complete. A short inner block therefore waits for
+the shadow load, which takes one cycle per cell (R5). An inner block of 44 keys
+gives passes of 64 + 8 = 72 cycles with 64 cells, not 52.
+
+Shadow loading
+~~~~~~~~~~~~~~
+
+While a pass streams, the sequencer loads the shadows for the next pass. It
+reads the outer bank of the block pair that the next pass belongs to, which at
+an outer block change is the other outer bank (R4), and starts only once that
+outer block is completely written. The word goes to a shadow bus register in
+``u_bcast`` and from there to column 0 of the row being loaded. Shadows shift
+east along their row, so the sequencer reads a row's keys from column 7 down
+to column 0. Positions at or past the block's length are shifted in with a
+clear valid bit and are not read. The stall freezes shadow loading too.
+
+A new block pair needs a free slot of the OID base table. The sequencer takes
+one when it starts the shadow load of the block pair's first pass and writes
+the outer and inner block bases into it. While no slot is free it holds back
+that shadow load.
+
+Metadata
+~~~~~~~~
+
+All rows see the same inner key in the same cycle, so the key's metadata
+travels once, in a delay line beside the grid, and reaches the row FIFOs with
+the vectors. It carries the key's valid bit (position in block and filter),
+the inner position (8 bits), the pass (2 bits) and the slot (2 bits). Two
+markers travel in the same line on otherwise empty cycles: block pair end,
+after the last key of the last pass of a block pair, and job end, after the
+last block pair.
+
+Row FIFOs and the stamp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row FIFO entry holds the remaining match bits (8), the stamp
+(``STAMP_BITS``), the inner position, the pass and the slot. The stamp is the
+number of earlier inner keys that matched anywhere in the grid, modulo
+2\ :sup:`STAMP_BITS`. All rows write the entries of one inner key in the same
+cycle with the same stamp, and the stamp counter advances by one after any key
+that wrote at least one entry. Equal stamps therefore mean the same inner key,
+and the order of stamps is the order of inner keys across passes and block
+pairs (R2).
+
+A FIFO holds 18 entries: an array of 16 and two head registers. The head
+registers show the merge the oldest two entries of the row, so that the merge
+never waits for an entry hidden behind the head (review case on FIFO heads).
+At most 18 x 10 = 180 entries are alive, so at most 180 stamps are in use, and
+9 bits keep more than twice that apart.
+
+Each FIFO's almost-full flag is a register set when the registered count is
+17 or more. The count grows by at most one per cycle, so between the count
+reaching 17 and the stall taking effect at most one more entry is written, and
+the FIFO never holds more than 18. The flag register is duplicated into three
+regional copies, one for the west side (sequencer and ``u_bcast``), one for
+the grid and one for the FIFO write side. Each copy is ORed locally into that
+region's stall, and the copies are kept apart in synthesis.
+
+The global stall
+~~~~~~~~~~~~~~~~
+
+The stall is the OR of the almost-full flags. On the next edge it freezes the
+bank read addresses (which then re-read, see above), ``u_bcast.key_q``, the
+shadow bus, every grid register, the metadata delay line, the row output
+registers, the FIFO writes, the stamp counter and the shadow loading. Nothing
+moves inside the frozen section, so no vector is in flight while it is frozen.
+The merge keeps popping during a stall, so the stall always ends.
+
+These paths run in one cycle, with no multicycle or false path:
+
+1. ``u_bcast.key_q`` to column 0 of every row. The register sits at
+   mid-height on the west edge of the grid, so the broadcast spans half the
+   grid height each way.
+2. The almost-full flag copies to every enable that the stall freezes. The
+   enables are clock-gate enables, so each copy drives a few gates and not
+   thousands of flops.
+
+Merge
+~~~~~
+
+The merge keeps ``cur``, the stamp of the oldest inner key with pairs not yet
+taken, and the number of stamps written but not yet finished. Group ``cur`` is
+the set of head entries with stamp ``cur``. Every entry of an inner key is
+written in the same cycle, so all of group ``cur`` is visible at the heads once
+it is written, and the next group ``cur + 1`` is visible in the first or second
+head of each row.
+
+In each cycle the merge takes the first two pending pairs in order: group
+``cur`` by row and column, then group ``cur + 1`` by row and column (R1). The
+two pairs can come from one vector, from two rows, or from two consecutive
+stamps, and a row can pop two entries in one cycle. A partly used head keeps
+its remaining bits. The selection compares stamps only for equality with
+``cur`` and ``cur + 1``, which is the modulo order restricted to the only two
+groups that can supply a pair.
+
+Example: row 0 holds stamps 5 and 6 with one bit each, and row 1 holds stamp 6
+with one bit. The merge takes row 0 stamp 5, then row 0 stamp 6 in the same
+cycle, and row 1 stamp 6 in the next, which is the required order.
+
+The selected pairs pass two more stages. The first reads the slot's bases
+from the OID base table and adds the outer offset ``p * CELLS + 8r + c`` and
+the inner position. The second writes the pair buffer.
+
+The merge stops taking pairs while fewer than 8 pair places are free in the
+pair buffer. That covers the pairs inside its stages and the one cycle of
+delay in the registered free count.
+
+OID base table and slot release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table has four slots. When the block pair end marker reaches the FIFO
+write stage, the merge records the slot together with the stamp counter value
+after that cycle. The slot is released once ``cur`` has reached that value and
+two more cycles have passed, so every pair of the block pair has read its
+bases. A block pair without a match records a stamp equal to ``cur`` and is
+released at once, so it never holds a slot (review case on empty block pairs).
+Block pairs end in order, so the records form a queue of four.
+
+Pair buffer
+~~~~~~~~~~~
+
+Pair ``k`` of the job is written into macro ``k mod 2`` (``u_low`` for even,
+``u_high`` for odd) at word ``(k / 2) mod 128``. With two pairs in a cycle each
+macro takes one. A word is read only after both halves were written, and a
+read never meets a write of the same word because a word is written again
+only 128 words later, and the merge's margin keeps at least one word free.
+
+The newest full word is held back until another pair arrives or the job end
+is known, so that the last beat of a job always carries ``out_tlast`` (review
+case on ``out_tlast``). The job end is known when the job end marker has
+passed the FIFO write stage, every slot is released and the merge stages are
+empty. Then the last word, full or with one pair, is read and marked last. A
+job without pairs sends one beat with ``out_tkeep = 0`` and ``out_tlast = 1``.
+
+Egress
+~~~~~~
+
+The egress holds up to three beats: the output register and two more. It
+reads the pair buffer only while the beats it holds plus the reads in flight
+are at most two, so the read decision uses registered state only and the rate
+is one beat per cycle. ``out_tvalid``, ``out_tdata``, ``out_tkeep`` and
+``out_tlast`` come from the output register, and ``out_tready`` drives only
+its clock-gate enable and the buffer's pointers.
+
+The job is done when the beat with ``out_tlast`` has been transferred.
+
+Throughput
+----------
+
+With no stall, a block pair of 256 x 256 keys takes four passes of 264 cycles,
+1,056 cycles. The merge takes two pairs per cycle and the egress sends two per
+cycle, so the grid runs without a stall while the FIFOs absorb the bursts.
+
+The backlog of pairs waiting in the FIFOs grows by the pairs of each inner key
+and shrinks by two per cycle, and a row FIFO holds no more entries than the
+backlog has pairs. No FIFO reaches its almost-full level of 17 while the
+backlog stays at 16 pairs or below. The throughput target therefore holds when,
+for every run of consecutive inner keys, the pairs of the run exceed twice
+its length by at most 16 (the window that the FIFO depth covers), and egress is
+ready. A steady two pairs per inner key, or keys with three and one pairs in
+turn, keep it. 128 keys with four pairs each followed by 128 keys with none
+average two per cycle but exceed the bound by 256, and stall (finding R8).
+
+Above two pairs per cycle the egress sets the rate: a block pair with ``M``
+pairs takes about ``M / 2`` cycles.
+
+Configuration and control
+-------------------------
+
+Ring
+~~~~
+
+The ring carries frames of six bytes between the host and the four copies,
+which are daisy-chained. Each node takes a whole frame into a buffer, acts on
+it when the header's hop count is zero and the frame is not done yet,
+decrements the hop count of frames for later nodes, and sends the frame on.
+The frame format, the register map and the rules for malformed frames are in
+doc/interface.rst.
+
+A node leaving reset drops bytes until a byte with ``ring_in_first``, and a
+byte with ``ring_in_first`` always starts a new frame and discards a partial
+one (review case on the first frame after reset, R7). The byte flags make the
+frame boundary visible on the wire, so a reset in mid-frame costs only the
+frames it cuts.
+
+Configuration registers are not reset by ``ring_rst_n``. A ring reset then can
+never change a configuration that the core is capturing, and the host need
+not write it again.
+
+Start handshake
+~~~~~~~~~~~~~~~
+
+Writing ``START`` raises the ring's request level when no start is pending.
+The core sees the request through ``tja_sync``. When it is idle, it captures
+the configuration (a qualified crossing: the capture enable follows from the
+synchronised request), starts the job and raises its acknowledge level, which
+the ring sees through ``tja_sync`` and answers by dropping the request. The
+core then drops the acknowledge. Writes to configuration registers are refused
+while the request or the acknowledge is high, so the captured values are
+stable.
+
+A start written while a job runs stays pending and is taken when the job ends.
+
+After a core reset the core is not armed. It echoes the request as its
+acknowledge without starting, and arms once it sees the request low, so a
+start that was pending across a core reset is dropped and is never taken
+twice. A ring reset drops the request; a start that the core had already
+sampled runs with the configuration written before the reset, because that
+configuration is not reset.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+``BUSY``, ``DONE``, ``STREAM_ERROR`` and the core's reset state cross into the
+ring domain one bit each through ``tja_sync``. The counters ``PAIR_COUNT``,
+``CYCLE_COUNT`` and ``STALL_COUNT`` run in the core domain while a job runs
+and are held when it ends. At the end of a job the core toggles a snapshot
+flag, and the ring copies the counters when it sees the synchronised toggle
+change (a qualified crossing). After a reset of either domain the receiving
+side first takes the toggle's value without copying, so a reset never causes a
+copy of changing values. After a core reset the ring's copies keep their
+values until the next job end; after a ring reset they read zero until then.
+
+Clocks, resets and modes
+------------------------
+
+============  ===========  ================  =========================
+clock         period       uncertainty       mode
+============  ===========  ================  =========================
+``core_clk``  833.333 ps   25 ps setup,      func
+                           10 ps hold
+``ring_clk``  4.0 ns       120 ps setup,     func
+                           10 ps hold
+both          5.0 ns       as in func        shift
+============  ===========  ================  =========================
+
+The two clocks are asynchronous. Every crossing goes through ``tja_sync`` or
+is a qualified capture of held data, and is bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``core_clk`` period with ``set_false_path
+-hold``.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
+synchronised by ``tja_reset_sync`` in its own domain, two flops with the pin
+on the first, and then resets the registers synchronously, because no ASAP7
+scan flop has an asynchronous reset. The clock must run while the reset is
+asserted, for at least four cycles of that clock. The domain's reset is ORed
+into every clock-gate enable, so gated registers take the reset too (R6).
+In ``scan_mode`` the synchronised resets are held inactive, so that shift and
+capture are not disturbed by the reset pins.
+
+Every register group that has an enable is clocked through ``tja_clock_gate``,
+an ``ICGx*`` cell whose ``SE`` pin is driven by ``scan_en``. Gates are sized
+for their load, and the clock tree builder places a leaf buffer below any gate
+that drives more than about 12 flops (R11).
+
+Modes
+~~~~~
+
+=======  =============================  =================================
+mode     pins                           clocks
+=======  =============================  =================================
+func     ``scan_en = 0``,               ``core_clk`` 1.2 GHz,
+         ``scan_mode = 0``              ``ring_clk`` 250 MHz
+shift    ``scan_en = 1``,               both at 200 MHz
+         ``scan_mode = 1``
+=======  =============================  =================================
+
+Every flop is on a scan chain. There are 16 chains: ``scan_in[0..14]`` to
+``scan_out[0..14]`` on ``core_clk`` and ``scan_in[15]`` to ``scan_out[15]`` on
+``ring_clk``, so no chain needs a lockup latch. The chains are stitched by
+location after placement. ``SDFHx*`` flops have only ``QN``, so every stage
+inverts, and no chain ends on the first stage of a synchroniser. In the RTL the
+scan outputs are tied low and the chains are added by the flow.
+
+Memories
+--------
+
+========================  =====================  ==================================
+instance                  macro                  role
+========================  =====================  ==================================
+``u_outer0``, ``u_outer1``  ``fakeram7_256x32``  outer key banks, ping-pong
+``u_inner0``, ``u_inner1``  ``fakeram7_256x32``  inner key banks, ping-pong
+``u_pairbuf.u_low``,      ``fakeregfile_128x64``  pair buffer, even and odd pairs
+``u_pairbuf.u_high``
+========================  =====================  ==================================
+
+The macros have typical views only. Their timing carries a 10% derate, and
+every power and SRAM timing figure is an estimate. Power counts 3 mW for each
+``fakeram7_256x32`` and 4 mW for each ``fakeregfile_128x64``. The testbench
+uses the project's own macro models in tb/macros/, with the LEF's pin names.
+They drive X on a read without ``ce_in`` or ``ren_in`` and on a read and a
+write of the same pair buffer word in one cycle, which the design never does.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall. The core is sized so
+that the synthesised cells after scan replacement plus the six macros fill 54%
+of it. The plan's first estimate of 6,000 um\ :sup:`2` of cells and
+1,966 um\ :sup:`2` of macros gives a core of about 154 x 96 um; the floorplan
+script computes the real size from the netlist.
+
+::
+
+     north: ring_*, core_rst_n, ring_rst_n, scan_*, ring_clk
+    +----------------------------------------------------------------+
+    | outer0 | ingress | inner0 | rows 0 .. R/2-1  -> FIFOs | merge | pairbuf |
+    | outer1 | channel | inner1 | key_q  rows R/2 .. R-1 -> | egress|         |
+    +----------------------------------------------------------------+
+     west: in_*                                east: out_*, core_clk (southeast corner)
+
+The outer banks stand flush with the west edge, pins facing east. The ingress
+fills a channel of at least 15 um between them and the inner banks, which face
+the grid, and ``key_q`` sits between the inner banks at mid-height. The grid
+rows run west to east with each row FIFO at its east end next to the merge.
+The pair buffer stands flush with the east edge above the clock corner, pins
+facing west. The stacked banks need 2 x 42 um plus halos, about 92 um. If the
+core is less tall, the four banks stand in one row at mid-height instead, outer
+banks nearest the west edge.
+
+The macros block M1 to M4, so west and east signal pins are on M6, and north
+pins on M5 and M7. Signals route on M1 to M7 and only power uses M8 and M9.
+The grid has M1 and M2 followpin rails, M5 and M6 straps, and M8 and M9 straps
+with the block's supply pins on M9. The macros join the grid through M5 straps
+over their M4 pins. Static IR drop is at most 3% on VDD and on VSS; the chip's
+own grid above the block takes its share of the drop separately.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the southeast corner. A trunk on M6 and M7 with
+non-default width and spacing runs to the centre of the register mass, and a
+balanced tree fans out from there, macros included. Insertion delay is at most
+350 ps and skew at most 80 ps at SS, measured by the project's own script over
+every register and macro clock pin. The path from the pin to the far key banks
+is about 240 um, which estimates to about 305 ps with SLVT clock buffers and
+365 ps with LVT, so the clock buffers are SLVT. They are about 3% of the
+cells, well inside the limit of 25% SLVT.
+
+Timing budgets
+--------------
+
+=================================  ===============================================
+item                               budget
+=================================  ===============================================
+core period                        833.3 ps less 25 ps uncertainty, 5% derate on
+                                   cells and nets, SS 0.63 V 100 C
+hold                               10 ps uncertainty, at SS and FF
+placed worst slack                 no worse than -42 ps (5% of the period) at SS
+ingress inputs and outputs         400 ps outside the block
+egress inputs and outputs          375 ps outside the block
+ring outputs                       1.8 ns outside
+ring inputs                        3.4 ns outside, leaving 0.48 ns inside
+crossings and reset pins           one ``core_clk`` period, ``set_max_delay
+                                   -ignore_clock_latency``
+=================================  ===============================================
+
+The ring is daisy-chained through the four copies, so a ring input is driven
+by the previous copy's ring output, and the 1.8 ns outside an output must cover
+the wire and the next copy's input path. Giving the input path 0.48 ns inside
+the block (a register beside the pin needs about 0.1 ns) makes the input delay
+4.0 - 0.12 - 0.48 = 3.4 ns and leaves up to 1.3 ns for the wire between
+copies. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+4 fF. Port delays count from the mean clock arrival at the registers, and every
+port has a register beside its pin.
+
+Cell count
+~~~~~~~~~~
+
+A first count by hand at eight rows: the grid holds 64 x (3 x 32 + 3) flops
+and 64 comparators, the FIFOs 8 x 18 entries of 29 bits, and the rest about
+3,000 flops, for about 14,000 flops and 30,000 cells. The trial synthesis
+record in runs/ gives the real counts for each ``GRID_ROWS``.
+
+Verification
+------------
+
+The reference model (model/) is SystemVerilog and computes the pair sequence
+of a job from its configuration and key columns. The self-checking testbench
+(tb/) drives the ports as doc/interface.rst describes and compares every output
+beat with the model, pair order included. Its runs, their purpose and the
+review findings that they cover are listed in doc/design_review.rst.
