@@ -1,0 +1,224 @@
+# Floorplan: die, rows, macros, pins and taps
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $liberty_files {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $top
+read_sdc $sdc_file
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -unique -dictionary $names]
+}
+
+proc snap {value grid direction} {
+  set steps [expr {$value / $grid}]
+  switch $direction {
+    up      { set steps [expr {ceil($steps - 1e-9)}] }
+    down    { set steps [expr {floor($steps + 1e-9)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  return [expr {$steps * $grid}]
+}
+
+# Cell and macro area
+# Every DFFHQNx* is counted at the area of its SDFHx* twin, because the
+# scan swap after the power grid makes the flops 25% larger.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regsub {^DFFHQN} [$master getName] SDFH twin_name]} {
+    set twin [$db findMaster $twin_name]
+    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Core and die
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height nearest]
+set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width nearest]
+set core_lx $die_margin
+set core_ly $die_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $die_margin}]
+set die_uy [expr {$core_uy + $die_margin}]
+
+puts [format "floorplan: %d flops to swap, cells %.1f um2 with scan, macros %.1f um2" $flops $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+
+# Macros by role
+set banks [dict create]
+set pair_buffer [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master_name eq "fakeram7_256x32" && [regexp {(outer|inner)([01])} $name -> kind index]} {
+    dict set banks $kind$index $inst
+  } elseif {$master_name eq "fakeregfile_128x64" && [regexp {u_(low|high)} $name -> half]} {
+    dict set pair_buffer $half $inst
+  }
+}
+if {[dict size $banks] != 4 || [dict size $pair_buffer] != 2} {
+  error "floorplan: expected four key banks and two pair buffer macros, found [dict keys $banks] [dict keys $pair_buffer]"
+}
+
+set bank_master [[dict get $banks outer0] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set buffer_master [[dict get $pair_buffer low] getMaster]
+set buffer_width [microns [$buffer_master getWidth]]
+set buffer_height [microns [$buffer_master getHeight]]
+
+# The kit's macros have their pins on the west edge, so MY turns the key
+# banks' pins east toward the grid and R0 leaves the pair buffer facing west.
+# Stacked banks keep their halos inside the core at the top and bottom
+# edges, so no row is left over between a halo and the edge.
+if {$core_height >= $stacked_banks_height} {
+  set upper_y [snap [expr {$core_uy - $macro_halo - $bank_height}] $macro_grid_y down]
+  set lower_y [snap [expr {$core_ly + $macro_halo}] $macro_grid_y up]
+  set inner_x [snap [expr {$core_lx + $bank_width + 2 * $macro_halo + $ingress_channel}] $macro_grid_x up]
+  set bank_places [dict create \
+    outer0 [list $core_lx $upper_y] outer1 [list $core_lx $lower_y] \
+    inner0 [list $inner_x $upper_y] inner1 [list $inner_x $lower_y]]
+  puts "floorplan: key banks stacked, two high"
+} else {
+  set row_y [snap [expr {$core_ly + ($core_height - $bank_height) / 2.0}] $macro_grid_y nearest]
+  set x $core_lx
+  set bank_places [dict create]
+  foreach role {outer0 outer1 inner0 inner1} {
+    dict set bank_places $role [list $x $row_y]
+    set gap [expr {$role eq "outer1" ? 2 * $macro_halo + $ingress_channel : 2 * $macro_halo}]
+    set x [snap [expr {$x + $bank_width + $gap}] $macro_grid_x up]
+  }
+  puts "floorplan: core under $stacked_banks_height um tall, key banks in one row"
+}
+dict for {role place} $bank_places {
+  place_macro -macro_name [[dict get $banks $role] getName] -location $place -orientation MY -exact
+}
+
+set buffer_x [expr {$core_ux - $buffer_width}]
+set high_y [snap [expr {$core_uy - $macro_halo - $buffer_height}] $macro_grid_y down]
+set low_y [snap [expr {$high_y - 2 * $macro_halo - $buffer_height}] $macro_grid_y down]
+
+# The halo edge under the lower macro is moved off the rails, or the rail
+# just below it loses its vias to the M5 straps next to the macro grid.
+proc rail_offset {y} {
+  global core_ly row_height
+  return [expr {fmod($y - $core_ly, $row_height)}]
+}
+while {[rail_offset [expr {$low_y - $macro_halo}]] < 0.3 * $row_height
+    || [rail_offset [expr {$low_y - $macro_halo}]] > 0.7 * $row_height} {
+  set low_y [expr {$low_y - $macro_grid_y}]
+}
+place_macro -macro_name [[dict get $pair_buffer high] getName] -location [list $buffer_x $high_y] -orientation R0 -exact
+place_macro -macro_name [[dict get $pair_buffer low] getName] -location [list $buffer_x $low_y] -orientation R0 -exact
+if {$low_y - $macro_halo < $core_ly + 2 * $core_clock_corner_offset} {
+  puts "WARNING floorplan: the pair buffer reaches down to the clock corner"
+}
+
+# Halos
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Narrow channels
+# Rows left between two halos stacked above each other, or between a halo
+# and the core edge, only collect stray cells. They get a soft blockage,
+# because a hard one would also cover the end caps of those rows.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list \
+      [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+      [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+  }
+}
+foreach keepout $keepouts {
+  lassign $keepout lx ly ux uy
+  set above $core_uy
+  foreach other $keepouts {
+    lassign $other other_lx other_ly other_ux other_uy
+    if {$other_lx < $ux && $other_ux > $lx && $other_ly >= $uy && $other_ly < $above} {
+      set above $other_ly
+    }
+  }
+  if {$above - $uy >= $row_height && $above - $uy < $channel_limit} {
+    create_blockage -soft -region [list $lx $uy $ux $above]
+    puts [format "floorplan: blockage over the %.2f um channel above (%.2f %.2f)" [expr {$above - $uy}] $lx $uy]
+  }
+  if {$ly - $core_ly >= $row_height && $ly - $core_ly < $channel_limit} {
+    create_blockage -soft -region [list $lx $core_ly $ux $ly]
+    puts [format "floorplan: blockage over the %.2f um channel below (%.2f %.2f)" [expr {$ly - $core_ly}] $lx $ly]
+  }
+}
+
+# Rows and taps
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+set core_clock_y [expr {$core_ly + $core_clock_corner_offset}]
+place_pin -pin_name core_clk -layer $side_pin_layer -location [list $die_ux $core_clock_y] -force_to_die_boundary
+
+# Scan pins sit on their own layer so that stitching can move them along the
+# north edge to the ends of each chain without meeting the other pins.
+set scan_ports [port_names {scan_in[*] scan_out[*]}]
+set scan_step [expr {$core_width / ([llength $scan_ports] + 1)}]
+set x [expr {$core_lx + $scan_step}]
+foreach port $scan_ports {
+  place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_uy] -force_to_die_boundary
+  set x [expr {$x + $scan_step}]
+}
+
+set west_ports [port_names in_*]
+set east_ports [port_names out_*]
+set north_ports [port_names {ring_* *_rst_n scan_en scan_mode}]
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $east_ports -region right:*
+set_io_pin_constraint -pin_names $north_ports -region top:*
+place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer \
+  -corner_avoidance $die_margin -min_distance 2 -min_distance_in_tracks
+
+# Database
+report_design_area
+write_db $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def

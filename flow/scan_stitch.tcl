@@ -1,0 +1,186 @@
+# Scan stitching by location, sourced by the placement stage after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A flop whose data comes from the other clock or from a reset pin is the
+# first stage of a synchroniser or a qualified capture. Ending a chain on it
+# would put an unsynchronised crossing straight onto a scan output.
+proc captures_crossing {inst clock} {
+  foreach start [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] {
+    set name [get_full_name $start]
+    if {[string first / $name] < 0} {
+      if {[string match *_rst_n $name]} {
+        return 1
+      }
+      continue
+    }
+    foreach start_clock [get_property $start clocks] {
+      if {[get_name $start_clock] ne $clock} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# West half of the strip top to bottom, east half bottom to top, so that
+# both ends of a chain lie near the north edge.
+proc order_chain {flops} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -integer -index 2 [lrange $by_x $half end]]
+  return [concat $down $up]
+}
+
+# Flops by clock
+set flops [dict create]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set assigned 0
+foreach clock {core_clk ring_clk} {
+  dict set flops $clock {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend flops $clock [list $inst {*}[centre $inst]]
+      incr assigned
+    }
+  }
+}
+if {$assigned != $scan_flops} {
+  error "scan stitch: $scan_flops scan flops, but $assigned of them on core_clk or ring_clk"
+}
+
+# Chains
+# The core flops are cut into vertical strips of equal count from west to
+# east, one chain each, and the ring flops form the last chain.
+set chains {}
+set core_flops [lsort -integer -index 1 [dict get $flops core_clk]]
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [list core_clk [order_chain [lrange $core_flops $first $last]]]
+}
+lappend chains [list ring_clk [order_chain [dict get $flops ring_clk]]]
+
+# Chain ends
+set moved_ends 0
+set ordered {}
+foreach entry $chains {
+  lassign $entry clock members
+  set end [expr {[llength $members] - 1}]
+  set index $end
+  while {$index >= 0 && [captures_crossing [lindex $members $index 0] $clock]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "scan stitch: every flop of a $clock chain captures a crossing"
+  }
+  if {$index != $end} {
+    set member [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] end $member]
+    incr moved_ends
+  }
+  lappend ordered [list $clock $members]
+}
+set chains $ordered
+
+# Stitching
+# SDFHx* has QN only, so every stage inverts. The old driver of each scan
+# output (a tie through a buffer) is cut off, and a buffer from the last QN
+# takes its place to keep the port load off the functional net.
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+set pin_places {}
+set index 0
+foreach entry $chains {
+  lassign $entry clock members
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+
+  set previous $scan_in
+  foreach member $members {
+    set inst [lindex $member 0]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_[plain_name $inst]"]
+    }
+    set previous [$output getNet]
+  }
+
+  foreach iterm [$scan_out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $scan_out
+  lassign [lrange [lindex $members end] 1 2] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  lappend pin_places [list "scan_in\[$index\]" [lindex $members 0 1]]
+  lappend pin_places [list "scan_out\[$index\]" [lindex $members end 1]]
+  incr index
+}
+global_connect
+eliminate_dead_logic
+
+# Scan pins
+# Each pin moves along the north edge above its chain end, at least four
+# tracks from its neighbour.
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set layer [[ord::get_db_tech] findLayer $scan_pin_layer]
+set spacing [expr {4.0 * [$layer getPitch] / $dbu}]
+set next_free 0.0
+foreach place [lsort -integer -index 1 $pin_places] {
+  lassign $place port x
+  set x [expr {max(double($x) / $dbu, $next_free)}]
+  place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_top] -force_to_die_boundary
+  set next_free [expr {$x + $spacing}]
+}
+
+# Scan report
+set channel [open $flow_dir/reports/scan_chains.txt w]
+puts $channel [format "%d chains, %d scan flops, %d chain ends moved off crossing captures" \
+  [llength $chains] $scan_flops $moved_ends]
+puts $channel ""
+puts $channel [format "%-6s %-9s %7s  %-40s %s" chain clock length first last]
+set index 0
+foreach entry $chains {
+  lassign $entry clock members
+  puts $channel [format "%-6d %-9s %7d  %-40s %s" $index $clock [llength $members] \
+    [plain_name [lindex $members 0 0]] [plain_name [lindex $members end 0]]]
+  incr index
+}
+set index 0
+foreach entry $chains {
+  lassign $entry clock members
+  puts $channel ""
+  puts $channel "chain $index ($clock): scan_in\[$index\] to scan_out\[$index\], every stage inverts"
+  set position 0
+  foreach member $members {
+    puts $channel [format "%6d %s" $position [plain_name [lindex $member 0]]]
+    incr position
+  }
+  incr index
+}
+close $channel
+puts [format "scan stitch: %d chains over %d flops" [llength $chains] $scan_flops]
