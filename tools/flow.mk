@@ -1,0 +1,133 @@
+# Layout stages from floorplan to GDS, run by laypnr; included by the top Makefile or used alone with make -f
+
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 4
+LATE_THREADS ?= 8
+FLOW_NETLIST ?= build/synth/pipal_tja.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+LAYPNR = $(FLOW_ENV) laypnr -no_splash -exit
+LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
+.PHONY: floorplan pdn place cts route finish gds layout-picture check-floorplan FORCE
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+layout-picture: $(FLOW_DIR)/layout.png
+
+# Each stage keeps a digest of its inputs beside its database: the scripts, the settings, the netlist
+# or the previous database, and the tool's version. It is rewritten only when the digest changes, so a
+# stage reruns on new content, never on a new date alone, and a stage that writes the same database
+# again stops the ones after it.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One laypnr run: outputs removed first, the log kept, the wall time printed. A fourth argument
+# sets the thread count of that run.
+define flow_run
+	rm -f $(2)
+	@start=$$(date +%s); \
+	$(LAYPNR) -threads $(or $(4),$(FLOW_THREADS)) $(1) > $(3) 2>&1 || { rm -f $(2); tail -n 20 $(3); exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, log $(3)"
+endef
+
+# Floorplan
+$(FLOW_DIR)/1_floorplan.inputs: $(FLOW_NETLIST) FORCE
+	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs
+	$(call flow_run,flow/floorplan.tcl,$@ $(FLOW_DIR)/1_floorplan.def,$(FLOW_DIR)/1_floorplan.log)
+
+# Power grid
+$(FLOW_DIR)/2_pdn.inputs: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call flow_stamp,$< flow/settings.tcl flow/pdn.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.inputs
+	$(call flow_run,flow/pdn.tcl,$@ $(FLOW_DIR)/2_pdn.def,$(FLOW_DIR)/2_pdn.log)
+
+# Scan swap
+$(FLOW_DIR)/3_1_scan.inputs: $(FLOW_DIR)/2_pdn.odb FORCE
+	$(call flow_stamp,$< flow/settings.tcl flow/scan_swap.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/3_1_scan.inputs
+	$(call flow_run,flow/scan_swap.tcl,$@ $(FLOW_DIR)/3_1_scan.def,$(FLOW_DIR)/3_1_scan.log)
+
+# Placement, scan stitching and repair
+# build/flow/3_place.def feeds the early sign-off, and 3_place.v the equivalence check.
+$(FLOW_DIR)/3_place.inputs: $(FLOW_DIR)/3_1_scan.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.inputs
+	$(call flow_run,flow/place.tcl,$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v,$(FLOW_DIR)/3_place.log)
+
+# Clock trees and repair at both corners
+$(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/3_place.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) flow/cts.tcl,$(LATE_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
+	$(call flow_run,flow/cts.tcl,$@ $(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/4_cts.log,$(LATE_THREADS))
+	@grep -h -E "^(PASS|FAIL)" $(FLOW_DIR)/reports/cts_timing.txt | tail -n 3
+
+# Global and detailed route
+$(FLOW_DIR)/5_route.inputs: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) flow/route.tcl,$(LATE_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs
+	$(call flow_run,flow/route.tcl,$@ $(FLOW_DIR)/5_route.def,$(FLOW_DIR)/5_route.log,$(LATE_THREADS))
+	@grep -h -E "^(PASS|FAIL|antenna|router)" $(FLOW_DIR)/reports/route_timing.txt
+
+# Fill, final views and timing on extracted parasitics
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_route.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) flow/finish.tcl,$(LATE_THREADS) $(LAYPNR_VERSION))
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.inputs
+	$(call flow_run,flow/finish.tcl,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v,$(FLOW_DIR)/final.log,$(LATE_THREADS))
+	@grep -h -E "^(PASS|FAIL|slow|fast)" $(FLOW_DIR)/reports/final_timing.txt
+
+# GDS
+# KLayout merges the final DEF with the kit's cell layouts.
+$(FLOW_DIR)/final_gds.inputs: $(FLOW_DIR)/final.def FORCE
+	$(call flow_stamp,$< flow/gds.py,$(KLAYOUT_VERSION))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.inputs
+	rm -f $@
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ > $(FLOW_DIR)/final_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(FLOW_DIR)/final_gds.log; exit 1; }; \
+	echo "flow/gds.py: $$(( $$(date +%s) - start )) s, log $(FLOW_DIR)/final_gds.log"
+	@test -s $@
+
+# Picture
+# laypnr draws nothing, so OpenROAD's viewer renders the DEF off screen.
+$(FLOW_DIR)/layout.inputs: $(FLOW_DIR)/3_place.def FORCE
+	$(call flow_stamp,$< flow/settings.tcl flow/picture.tcl,$(OPENROAD_VERSION))
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
+	rm -f $@
+	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	  flow/picture.tcl > $(FLOW_DIR)/layout.log 2>&1 || { tail -n 20 $(FLOW_DIR)/layout.log; exit 1; }
+	@test -s $@
+
+# Floorplan check, on the floorplan and on the placed design
+check-floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb
+	@status=0; \
+	for def in $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/3_place.def; do \
+	  $(FLOW_ENV) CHECK_DEF=$$def laypnr -threads $(FLOW_THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $$def.check.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|N/A|INFO|check)" $$def.check.log; \
+	done; \
+	exit $$status
+
+FORCE:
