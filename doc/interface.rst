@@ -224,10 +224,11 @@ last pair of a job                             held until the job end is known, 
 Resets
 ------
 
-Each reset acts on its own domain alone. Its synchroniser makes it take
-effect at the second rising edge of the domain's clock after the pin falls,
-and end at the second rising edge after the pin rises. The clock must run
-throughout, and the pin must stay low for at least four cycles of that clock.
+Each reset acts on its own domain alone. Its two-flop synchroniser asserts
+the domain's reset after the second rising edge of the domain's clock that
+sees the pin low, so registers take the reset at the third edge, and releases
+it in the same way after the pin rises. The clock must run throughout, and the
+pin must stay low for at least four cycles of that clock.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -235,7 +236,7 @@ Core reset alone
 ===========================  =================================================================
 item                         outcome
 ===========================  =================================================================
-``in_tready``                low from the second ``core_clk`` edge after ``core_rst_n`` falls
+``in_tready``                low from the third ``core_clk`` edge after ``core_rst_n`` falls
                              until a job starts after the reset; a beat transferred before
                              that edge is discarded
 ``out_tvalid``               low from the same edge; a beat not yet transferred is lost,
@@ -256,8 +257,8 @@ Ring reset alone
 ===========================  =================================================================
 item                         outcome
 ===========================  =================================================================
-``ring_in_ready``,           low from the second ``ring_clk`` edge after ``ring_rst_n`` falls
-``ring_out_valid``           until the second edge after it rises; a frame held in the node is
+``ring_in_ready``,           low from the third ``ring_clk`` edge after ``ring_rst_n`` falls
+``ring_out_valid``           until the third edge after it rises; a frame held in the node is
                              lost, and a frame cut at the input is discarded downstream when
                              the next first byte arrives
 after the reset              bytes are dropped up to a byte with ``ring_in_first``; a frame

@@ -25,8 +25,8 @@ Sizes used below
 ======================  =========  ==========================================
 name                    value      meaning
 ======================  =========  ==========================================
-``GRID_ROWS``           8          rows of the grid (8, 9 or 10 allowed)
-``CELLS``               64         ``8 * GRID_ROWS``, outer keys per pass
+``GRID_ROWS``           9          rows of the grid (8, 9 or 10 allowed)
+``CELLS``               72         ``8 * GRID_ROWS``, outer keys per pass
 ``PASSES``              4          ``ceil(256 / CELLS)`` for a full block
 block                   256 keys   the unit that a key bank holds
 ``FIFO_DEPTH``          18         row FIFO entries (16 in the array, 2 heads)
@@ -35,9 +35,11 @@ block                   256 keys   the unit that a key bank holds
 pair buffer             256 pairs  128 words of two pairs
 ======================  =========  ==========================================
 
-``GRID_ROWS`` is the sizing parameter. It is set after the first synthesis to
-the value that comes nearest to the planned 50,000 placed cells (runs/ keeps
-the counts).
+``GRID_ROWS`` is the sizing parameter. It was set after the first synthesis to
+the value that comes nearest to the planned 50,000 placed cells. Eight rows
+gave 40,352 cells after synthesis and 44,373 placed, nine rows give about
+44,200 after synthesis, so about 48,600 placed, and ten rows about 53,100
+placed (runs/trial_synthesis.rst).
 
 Job model
 ---------
@@ -87,15 +89,17 @@ for bit:
 3. inner position;
 4. outer position.
 
-The order depends on ``CELLS``. With 64 cells, outer key 70 of a block comes
-after every pair of outer keys 0 to 63 with any inner key of the same block
+The order depends on ``CELLS``. With 72 cells, outer key 80 of a block comes
+after every pair of outer keys 0 to 71 with any inner key of the same block
 pair, because it belongs to pass 1.
 
 Operators
 ~~~~~~~~~
 
 The predicate is ``outer OP inner``. ``OP`` is one of EQ, NE, LT, LE, GT and
-GE, and ``SIGNED`` selects two's-complement or unsigned order. The inner range
+GE, and ``SIGNED`` selects two's-complement or unsigned order. For a signed job the
+sign bits of the keys and of the filter bounds are inverted as they enter the
+array, so every comparator is unsigned. The inner range
 filter passes an inner key when ``FILTER_LO <= key <= FILTER_HI`` in the same
 signedness. A filtered key keeps its position, so the OIDs of later keys do
 not move, and it never matches. With ``FILTER_LO > FILTER_HI`` no inner key
@@ -143,7 +147,8 @@ Ingress
 
 The ingress holds up to two beats. ``in_tready`` is a register and is high
 while a job runs, a beat register is free and the bank that the next key goes
-to is owned by the ingress. A beat's keys are written into the bank one per
+to is owned by the ingress. It drops for one cycle after every beat with
+``in_tlast``, so that the check of the next block's bank stays registered. A beat's keys are written into the bank one per
 cycle in lane order, so a full beat takes four cycles and a block of 256 keys
 takes 256 cycles, well inside the 1,056 cycles of a block pair.
 
@@ -225,7 +230,13 @@ of the next pass enters column 0. The sequencer issues that key no earlier
 than eight cycles after the last key of the current pass, and only when the
 next pass's shadow load is complete. A short inner block therefore waits for
 the shadow load, which takes one cycle per cell (R5). An inner block of 44 keys
-gives passes of 64 + 8 = 72 cycles with 64 cells, not 52.
+gives passes of about 73 cycles with 72 cells (the 72-cycle load and one cycle
+of hand-over), not 52.
+
+A block pair runs ``max(1, ceil(L / CELLS))`` passes, where ``L`` is the
+length of the outer block as received, so an outer block of no keys still
+runs one pass without a valid cell. A pass over an inner block of no keys
+issues one empty slot that carries only the swap.
 
 Shadow loading
 ~~~~~~~~~~~~~~
@@ -249,7 +260,9 @@ Metadata
 
 All rows see the same inner key in the same cycle, so the key's metadata
 travels once, in a delay line beside the grid, and reaches the row FIFOs with
-the vectors. It carries the key's valid bit (position in block and filter),
+the vectors. The cells therefore carry no valid bit for the inner key, and the
+FIFO write is gated by the one in the delay line. It carries the key's valid
+bit (position in block and filter),
 the inner position (8 bits), the pass (2 bits) and the slot (2 bits). Two
 markers travel in the same line on otherwise empty cycles: block pair end,
 after the last key of the last pass of a block pair, and job end, after the
@@ -437,7 +450,10 @@ Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
 ``BUSY``, ``DONE``, ``STREAM_ERROR`` and the core's reset state cross into the
-ring domain one bit each through ``tja_sync``. The counters ``PAIR_COUNT``,
+ring domain one bit each through ``tja_sync``. A core reset can be as short as
+four core cycles, less than one ring cycle, so the core stretches its reset
+flag by 31 core cycles before it crosses. This holds for ring periods up to
+about 8 ns. The counters ``PAIR_COUNT``,
 ``CYCLE_COUNT`` and ``STALL_COUNT`` run in the core domain while a job runs
 and are held when it ends. At the end of a job the core toggles a snapshot
 flag, and the ring copies the counters when it sees the synchronised toggle
@@ -445,6 +461,11 @@ change (a qualified crossing). After a reset of either domain the receiving
 side first takes the toggle's value without copying, so a reset never causes a
 copy of changing values. After a core reset the ring's copies keep their
 values until the next job end; after a ring reset they read zero until then.
+The ring's last-seen toggle is synchronised back into the core, and a new job
+starts only once it matches, so a start that was pending at the end of a job
+cannot clear the counters while the ring is still copying them.
+``CYCLE_COUNT`` and ``STALL_COUNT`` cover the cycles from the job's start to
+the transfer of its ``out_tlast`` beat.
 
 Clocks, resets and modes
 ------------------------
@@ -592,10 +613,11 @@ port has a register beside its pin.
 Cell count
 ~~~~~~~~~~
 
-A first count by hand at eight rows: the grid holds 64 x (3 x 32 + 3) flops
+A first count by hand at eight rows: the grid holds 64 x (3 x 32 + 2) flops
 and 64 comparators, the FIFOs 8 x 18 entries of 29 bits, and the rest about
-3,000 flops, for about 14,000 flops and 30,000 cells. The trial synthesis
-record in runs/ gives the real counts for each ``GRID_ROWS``.
+3,000 flops, for about 14,000 flops and 30,000 cells. The flop count held at
+the first synthesis, and the cells came out higher (runs/ keeps the counts for
+each ``GRID_ROWS``).
 
 Verification
 ------------

@@ -1,6 +1,6 @@
 // Pipal-TJA theta-join array, top level
 module pipal_tja #(
-  parameter int GRID_ROWS = 8
+  parameter int GRID_ROWS = 9
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,27 @@
+# Pipal-TJA build: RTL to placement, checks and sign-off
+
+SIGNOFF_CONFIG := signoff/pipal_tja.toml
+.DEFAULT_GOAL := all
+SIGNOFF_JOBS ?= 8
+
+include tools/synth.mk
+include tools/flow.mk
+
+.PHONY: all bench mutants early test
+
+all: place
+
+# Testbench on the RTL, through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+
+# Everything CI runs, in order
+test:
+	sh scripts/run_checks.sh

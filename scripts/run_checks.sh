@@ -1,0 +1,34 @@
+#!/bin/sh
+# Runs the landing checks in order and prints one line for each, then the totals.
+# A step that can't run counts as failed.
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    name=$1
+    shift
+    echo "== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "== $name: FAILED"
+    fi
+}
+
+step bench_and_mutants make mutants
+step synthesis make synth
+step placement make place
+step floorplan_check make check-floorplan
+step equivalence make equiv
+step early_signoff make early
+
+if [ -n "$failures" ]; then
+    echo "failed steps:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
