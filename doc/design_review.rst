@@ -1,0 +1,201 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had only the requirements and the plan, and a second set of cases was raised
+later from the same two documents. Each row gives the failing case, its
+severity, the fix now in the specification (doc/plan.rst) and the testbench run
+or flow step that shows it. A run is named by its plusargs, as the testbench
+prints it. Where a run is not passing yet, the status column says so.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - A merge that pops one head per cycle turns an EQ join in which every
+       inner key matches one cell in row 0 and one in row 1 into 512-cycle
+       passes, about 2,048 cycles per block pair.
+     - The merge takes the first two pending pairs over all heads, and up to
+       two FIFOs pop in one cycle.
+     - ``test=workload`` (``FIGURE pair_cycles``), ``test=two_row``
+     - open
+   * - R2
+     - high
+     - Tags of (pass, inner index) wrap at every block pair, so a late row
+       sends a newer pair first and with the wrong OID base.
+     - Stamps counted over matching inner keys, and an OID base table whose
+       slots are released in order.
+     - ``test=egress_half``, ``test=burst``
+     - open
+   * - R3
+     - high
+     - A stall that drops the bank enable loses key ``a`` and reads ``a+1``
+       twice.
+     - During a stall the bank re-reads the address it sampled last, with its
+       enable high; the macro models drive X on a read without enable.
+     - ``test=egress_half`` (``FIGURE lost_pairs``, ``FIGURE duplicate_pairs``)
+     - open
+   * - R4
+     - serious
+     - Shadows loaded from the current outer bank compare the old outer block
+       under the new OID base at an outer block change.
+     - Shadows load from the outer bank of the next pass's block pair, once
+       that block is complete.
+     - ``test=late_outer``
+     - open
+   * - R5
+     - serious
+     - Cells beyond a short outer block keep keys of the previous pass, and a
+       44-key inner block gives a pass shorter than the shadow load.
+     - Valid bits on outer and shadow keys; a pass ends only when it has
+       drained and the next shadow load is complete.
+     - ``test=partial``
+     - open
+   * - R6
+     - serious
+     - A clock-gated valid register holds ``out_tvalid`` through a core reset
+       and the beat transfers during reset.
+     - The domain's reset is ORed into every clock-gate enable.
+     - ``test=core_reset``; the four-state simulation after reset
+     - open
+   * - R7
+     - serious
+     - A ring without flow control loses bytes of a frame at a node in reset,
+       which then takes a data byte as a frame start.
+     - Ready, first and last flags on the ring; a node leaving reset drops
+       bytes up to a first byte.
+     - ``test=ring_reset``
+     - open
+   * - R8
+     - medium
+     - The FIFO depth was not tied to the throughput claim; a burst of 128
+       keys with four pairs each stalls a 16-entry FIFO.
+     - The specification states the burst bound that the 18-entry FIFOs
+       cover (16 pairs above twice the run length).
+     - ``test=workload`` inside the bound, ``test=burst`` beyond it
+     - open
+   * - R9
+     - medium
+     - A ring input delay of 2.2 ns left 0.12 ns for the wire between copies.
+     - Ring inputs 3.4 ns outside, 0.48 ns inside.
+     - sign-off port budgets in func mode
+     - open
+   * - R10
+     - medium
+     - Stacked banks block M1 to M4 along most of the west edge, so M4 pins
+       there cannot be reached.
+     - West and east signal pins on M6.
+     - the floorplan check in CI; sign-off routing
+     - open
+   * - R11
+     - medium
+     - ICGx1 on a 32-bit register gives about 127 ps of clock slew, and LVT
+       clock buffers give about 365 ps of insertion.
+     - Clock gates sized for their load with leaf buffers, gated branches
+       balanced by the tree builder, SLVT clock buffers.
+     - sign-off clock slew; the insertion and skew script at SS
+     - open
+   * - R12
+     - low
+     - Six or seven rows give five or six passes per block.
+     - ``GRID_ROWS`` is 8, 9 or 10; the floorplan puts the banks in one row
+       below about 92 um of core height.
+     - the trial synthesis record in runs/; ``FIGURE pair_cycles``
+     - open
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - high
+     - Block pairs without a match never free their OID base slot, so after
+       four of them the job hangs.
+     - A block pair end marker travels with the keys; its slot is released
+       once ``cur`` reaches the stamp count at the marker, at once when the
+       block pair had no match.
+     - ``test=burst`` (block pairs without matches)
+     - open
+   * - S2
+     - high
+     - A merge that sees only FIFO heads sends row 1 stamp 6 before row 0
+       stamp 6, and alternate three-bit and one-bit vectors in one row take
+       384 cycles per pass.
+     - Each FIFO shows its first two entries, and a row can pop two in one
+       cycle.
+     - ``test=two_row``
+     - open
+   * - S3
+     - high
+     - The last beat of a job leaves before the job's end is known, so
+       ``out_tlast`` is lost; a job without pairs sends nothing.
+     - The newest full word is held until another pair arrives or the job
+       ends; a job without pairs sends one beat with ``out_tkeep = 0``.
+     - ``test=job_end``, ``test=partial``
+     - open
+   * - S4
+     - high
+     - Every node drops the first complete frame after reset, and a node
+       reset in mid-frame makes the next node join two frames.
+     - A first-byte flag on the ring; a first byte always starts a frame.
+     - ``test=ring_reset``
+     - open
+   * - S5
+     - medium
+     - Beats left over from an empty or aborted job enter the next job.
+     - The DMA sends nothing for an empty relation and is reset with the core;
+       ``in_tready`` stays low outside a job.
+     - ``test=partial`` (empty relation), ``test=core_reset``
+     - open
+
+Parts no reviewer reached
+-------------------------
+
+The plan's review left these parts to the designers. Each is settled in the
+specification and covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - part
+     - where it is settled
+     - covered by
+   * - scan chain balance and shift timing
+     - sixteen chains stitched by location, shift mode at 200 MHz
+     - scan report of the flow; sign-off shift mode
+   * - hold at FF into the macros
+     - hold repair at the fast corner
+     - sign-off hold at FF
+   * - the merge's own pop loop timing
+     - equality compares with ``cur`` and ``cur + 1``, heads in registers
+     - timing report of the merge loop at placement
+   * - the pair buffer's flush of an odd last pair
+     - the last word is read with one pair and ``out_tkeep = 16'h00FF``
+     - ``test=job_end``
+   * - malformed streams and counter widths
+     - lengths taken from ``in_tlast``, ``STREAM_ERROR``, 32-bit counters
+     - ``test=random``
+   * - start and status handshakes when one domain resets alone
+     - four-phase start with the armed rule, snapshot toggle with settling
+     - ``test=core_reset``, ``test=ring_reset``
