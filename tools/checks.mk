@@ -1,0 +1,79 @@
+# Project checks on netlists and layouts, run by Poppy (through simulate.sh) and laypnr; included by
+# the top Makefile or used alone with make -f
+
+FLOW_DIR ?= build/flow
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 3600
+CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/3_place.v)
+CHECK_DB ?=
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+
+# The simulator takes one thread to run and two to build, which keeps both within CHECK_THREADS.
+CHECK_SIMULATOR = SIMULATOR="sh tools/simulate.sh" SIM_THREADS=1 SIM_BUILD_THREADS=2
+CHECK_LAYPNR = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+.PHONY: scan-shift reset-state clock-figures fixed-paths check-scripts-fail
+
+# Netlist checks
+scan-shift:
+	$(CHECK_SIMULATOR) scripts/scan_shift --netlist $(CHECK_NETLIST) --scan-report $(SCAN_REPORT) \
+	  --out $(CHECKS_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
+
+reset-state:
+	$(CHECK_SIMULATOR) scripts/reset_state --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/reset_state \
+	  --timeout $(CHECK_TIMEOUT)
+
+# Layout checks
+# One laypnr run a check, its log beside the report. A run that stops before its summary line
+# (a crash or the time-out, exit 124) still prints a FAIL line.
+define check_layout
+	@mkdir -p $(2)
+	@CHECK_DB=$(3) CHECK_OUT=$(2) CHECK_EXTRA_SDC=$(4) $(CHECK_LAYPNR) scripts/$(1).tcl > $(2)/run.log 2>&1; \
+	status=$$?; \
+	grep -E "^(PASS|FAIL|INFO) " $(2)/run.log; \
+	if [ $$status -ne 0 ] && ! grep -q -E "^(PASS|FAIL) $(1):" $(2)/run.log; then \
+	  echo "FAIL $(1): laypnr stopped with exit $$status, log $(2)/run.log"; tail -n 5 $(2)/run.log; \
+	fi; \
+	exit $$status
+endef
+
+clock-figures:
+	$(call check_layout,clock_figures,$(CHECKS_DIR)/clock_figures,$(CHECK_DB))
+
+fixed-paths:
+	$(call check_layout,fixed_paths,$(CHECKS_DIR)/fixed_paths,$(CHECK_DB))
+
+# Failing demonstrations
+# Each check runs on a broken input and must fail on the item that the break touches. A
+# demonstration passes only when its check exits non-zero and prints the expected FAIL line.
+FAILING_DIR := $(CHECKS_DIR)/failing
+
+define expect_fail
+	@mkdir -p $(FAILING_DIR)
+	@echo "== $(1): $(2)"
+	@if $(4) > $(FAILING_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL $(1): the check passed, log $(FAILING_DIR)/$(1).log"; exit 1; \
+	elif grep -E "$(3)" $(FAILING_DIR)/$(1).log; then \
+	  echo "PASS $(1): failed as expected"; \
+	else \
+	  echo "FAIL $(1): no line matching '$(3)', log $(FAILING_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+check-scripts-fail:
+	$(call expect_fail,scan_shift_broken,SI of the middle stage of chain 3 tied two stages back,^FAIL chain 3 core_clk,\
+	  $(CHECK_SIMULATOR) scripts/scan_shift --netlist $(CHECK_NETLIST) --scan-report $(SCAN_REPORT) \
+	  --break-chain 3 --out $(FAILING_DIR)/scan_shift_broken --timeout $(CHECK_TIMEOUT))
+	$(call expect_fail,reset_state_cut,core reset pin cut from its synchroniser in a netlist copy,^FAIL netlist in_tready,\
+	  $(CHECK_SIMULATOR) scripts/reset_state --netlist $(CHECK_NETLIST) --cut-reset \
+	  --out $(FAILING_DIR)/reset_state_cut --timeout $(CHECK_TIMEOUT))
+	$(call expect_fail,clock_figures_no_tree,placed database without a clock tree,^FAIL clock tree,\
+	  $(MAKE) --no-print-directory -f tools/checks.mk clock-figures CHECK_DB=$(FLOW_DIR)/3_place.odb \
+	  CHECKS_DIR=$(FAILING_DIR))
+	$(call expect_fail,fixed_paths_exceptions,a multicycle and a max delay on the fixed paths,^FAIL (key broadcast|stall enables) exceptions,\
+	  $(MAKE) --no-print-directory -f tools/checks.mk fixed-paths-exceptions CHECKS_DIR=$(FAILING_DIR))
+
+.PHONY: fixed-paths-exceptions
+fixed-paths-exceptions:
+	$(call check_layout,fixed_paths,$(CHECKS_DIR)/fixed_paths_exceptions,$(CHECK_DB),tb/checks/fixed_paths_exceptions.sdc)
