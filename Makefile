@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: all bench mutants early test
 
