@@ -83,3 +83,140 @@ set broadcast_sources {u_bcast.key_q*}
 set broadcast_targets {u_grid.g_row*.g_column?0?.u_cell.inner_q*}
 set stall_flag_sources {u_fifo*.u_row.af_*_q*}
 set stall_enable_targets {*/ENA}
+
+# Both corners, for the clock tree and later stages
+# The slow corner is the list above. The fast one, FF 0.77 V, names each file,
+# because at FF a glob also finds the link to the newer SIMPLE_RVT file and
+# reads that library twice.
+set fast_liberty_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$date
+  }
+}
+lappend fast_liberty_files {*}$macro_libs
+
+# Port buffers and clock tree
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew 40
+set insertion_limit 350
+set skew_limit 80
+set slvt_limit 0.25
+
+# Hold is repaired to 10 ps at both corners, because the extracted wires
+# take about 4 ps of it at FF.
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set route_setup_margin 20
+set route_slew_margin 15
+
+# Finish
+# A gap takes fill of the threshold voltage beside it, so all three are named.
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+set rc_rules $platform/rcx_patterns.rules
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Timing set-up of the late stages
+proc read_corners {} {
+  global liberty_files fast_liberty_files
+  define_corners slow fast
+  foreach lib $liberty_files {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_liberty_files {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Late arrival of a clock's rising edge at a pin or port, slow corner
+proc late_arrival {clock object} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $object]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $object]"
+  }
+  return $late
+}
+
+# Clock latency at every register and macro clock pin, late at the slow
+# corner with the derates of the constraints, one line a clock. It counts
+# from the clock pin, past the delay of the modelled driver.
+proc report_clock_arrivals {channel} {
+  global insertion_limit skew_limit
+  set block [ord::get_db_block]
+  foreach clock {core_clk ring_clk} {
+    # The timer takes the pair buffer's wclk for no register clock pin, so
+    # the macros' clock pins are added by hand.
+    set sinks [all_registers -rise_clock $clock -clock_pins]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+          if {[get_property $pin is_clock] && ![get_property $pin is_register_clock]
+              && $clock in [lmap clock_object [get_property $pin clocks] {get_name $clock_object}]} {
+            lappend sinks $pin
+          }
+        }
+      }
+    }
+    if {[llength $sinks] == 0} {
+      error "$clock reaches no register"
+    }
+
+    set origin [late_arrival $clock [get_ports $clock]]
+    set latencies {}
+    set macro_lines {}
+    foreach pin $sinks {
+      set latency [expr {[late_arrival $clock $pin] - $origin}]
+      lappend latencies $latency
+      if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+        lappend macro_lines [format "  macro %-32s %7.1f ps" [get_full_name $pin] $latency]
+      }
+    }
+    set first [tcl::mathfunc::min {*}$latencies]
+    set last [tcl::mathfunc::max {*}$latencies]
+    set skew [expr {$last - $first}]
+    set verdict [expr {$last <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+    puts $channel [format "%s %-8s %6d sinks (%d macro pins), insertion %.1f ps, earliest %.1f ps, skew %.1f ps (limits %s and %s ps)" \
+      $verdict $clock [llength $latencies] [llength $macro_lines] $last $first $skew $insertion_limit $skew_limit]
+    foreach line $macro_lines {
+      puts $channel $line
+    }
+  }
+}
+
+# Share of SLVT among the standard cells, taps and fill left out
+proc report_slvt_share {channel} {
+  global slvt_limit tap_cell filler_cells
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in [concat $tap_cell $filler_cells]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  puts $channel [format "%s SLVT    %d of %d cells, %.1f%% (limit %.0f%%)" \
+    [expr {$share < $slvt_limit ? "PASS" : "FAIL"}] $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+}
+
+# Worst and total negative slack of each corner
+proc report_corner_slacks {channel} {
+  foreach corner {slow fast} {
+    puts $channel [format "%-4s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+}
