@@ -8,9 +8,9 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: all bench mutants early test
+.PHONY: all bench mutants early test signoff signoff-scripts
 
-all: place
+all: gds
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -26,3 +26,15 @@ early: $(FLOW_DIR)/3_place.def
 # Everything CI runs, in order
 test:
 	sh scripts/run_checks.sh
+
+# Whole sign-off of the routed block, then the project's own checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja; \
+	status=$$?; $(MAKE) signoff-scripts || status=1; exit $$status
+
+signoff-scripts: gds
+	@status=0; \
+	for target in check-floorplan scan-shift reset-state clock-figures fixed-paths; do \
+	  $(MAKE) $$target || { echo "$$target: FAILED"; status=1; }; \
+	done; \
+	exit $$status

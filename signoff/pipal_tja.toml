@@ -2,10 +2,14 @@
 include = "signoff/pipal_tja.limits.toml"
 design = "design.json"
 
+# The layout folder can be pointed at a trial run with -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/pipal_tja.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # The kit's key bank and pair buffer, simulated by the project's models
 [[macro]]
