@@ -60,18 +60,23 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
+# The outline handed to the chip is the die, so the die gets the 1.6 aspect
+# ratio and the core is what is left inside the margins. With the core width
+# 1.6 H + 1.2 m for a core height H and margin m, the height that gives the
+# target area solves 1.6 H^2 + 1.2 m H - A = 0.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height nearest]
-set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width nearest]
+set exact_height [expr {(-1.2 * $die_margin + sqrt(1.44 * $die_margin ** 2 + 6.4 * $core_area)) / 3.2}]
+set core_height [snap $exact_height $row_height nearest]
+set die_uy [expr {$core_height + 2 * $die_margin}]
+set die_ux [snap [expr {$die_uy * $aspect_ratio}] 0.001 nearest]
+set core_width [snap [expr {$die_ux - 2 * $die_margin}] $site_width down]
 set core_lx $die_margin
 set core_ly $die_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $die_margin}]
-set die_uy [expr {$core_uy + $die_margin}]
 
 puts [format "floorplan: %d flops to swap, cells %.1f um2 with scan, macros %.1f um2" $flops $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" $die_ux $die_uy $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \

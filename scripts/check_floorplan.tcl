@@ -84,9 +84,9 @@ if {$placed} {
     [format "%.2f%% against %.0f%% +- %.0f" [expr {100 * $core_use}] [expr {100 * $utilization}] [expr {100 * $utilization_band}]]
 }
 
-# Aspect ratio
-set aspect [expr {$core_width / $core_height}]
-result "aspect ratio" [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "%.3f against %.2f" $aspect $aspect_ratio]
+# Aspect ratio of the outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result "die aspect ratio" [expr {abs($aspect - $aspect_ratio) <= 0.001}] [format "%.4f against %.2f" $aspect $aspect_ratio]
 
 # Halos
 set bare {}
