@@ -582,6 +582,20 @@ package tja_tb_env_pkg;
               block_length(job.outer_keys.size(), shape.extra_keys_block) == BLOCK_KEYS);
     endfunction
 
+    // Beats of the first blocks of a job's stream, four keys a beat
+    function int stream_beats(tja_model job, int blocks);
+      int inner_blocks = block_count(job.inner_keys.size());
+      int beats = 0;
+      for (int block = 0; block < blocks; block++) begin
+        int outer_block = block / (inner_blocks + 1);
+        int inner_block = block % (inner_blocks + 1) - 1;
+        int length = inner_block < 0 ? block_length(job.outer_keys.size(), outer_block)
+                                     : block_length(job.inner_keys.size(), inner_block);
+        beats += length == 0 ? 1 : (length + 3) / 4;
+      end
+      return beats;
+    endfunction
+
     task queue_job(tja_model job, dma_shape_t shape, output int index);
       index = add_job(job);
       job_stream_fault[index] = stream_fault(job, shape);
@@ -801,6 +815,7 @@ package tja_tb_env_pkg;
       run_plain(filter_job(cells, 1'b0, 32'h8000_0000, 32'h7FFF_FFFF));
       run_plain(filter_window_job(rng_keys, cells));
       run_plain(filter_window_job(rng_keys, cells));
+      run_plain(filter_banks_job(cells, 3));
     endtask
 
     task run_partial();
@@ -830,6 +845,7 @@ package tja_tb_env_pkg;
       tja_model job = burst_job(cells, 5);
       bit [31:0] cycles, stalls;
       int index;
+      longint taken;
       start_job(job, plain_shape(), index);
       out_force_low = 1'b1;
       repeat (2500) @(negedge bus.core_clk);
@@ -847,9 +863,18 @@ package tja_tb_env_pkg;
       repeat (2500) @(negedge bus.core_clk);
       out_force_low = 1'b0;
       finish_job(index, cycles, stalls);
-      start_job(slots_job(cells, BLOCK_KEYS, 6), plain_shape(), index);
+
+      // Block pair 0 keeps slot 0 while its pairs wait, and block pairs 1
+      // to 3 take the other three slots. Inner blocks 4 and 5 still fit into
+      // the banks that block pairs 2 and 3 release, but block pair 4 has no
+      // slot, so inner block 6 must wait for the egress.
+      taken = in_beats_taken;
+      start_job(slots_job(cells, BLOCK_KEYS, 7), plain_shape(), index);
       out_force_low = 1'b1;
       repeat (6000) @(negedge bus.core_clk);
+      if (in_beats_taken - taken != stream_beats(jobs[index], 7))
+        fail($sformatf("%0d ingress beats taken while the egress was blocked, %0d expected up to the end of inner block 5",
+                       in_beats_taken - taken, stream_beats(jobs[index], 7)));
       out_force_low = 1'b0;
       finish_job(index, cycles, stalls);
       run_plain(equal_keys_job(rng_keys, cells, 40, 90, 6));
@@ -871,6 +896,11 @@ package tja_tb_env_pkg;
       start_job(two_row_job(rng_keys, cells, 3 * cells - 10, 3 * BLOCK_KEYS), plain_shape(), index);
       finish_job(index, cycles, stalls);
       check_pair_cycles(index, "short_outer_pair_cycles", 3 * (BLOCK_KEYS + 8));
+
+      // Mixed vector widths in every row behind an egress at half rate
+      out_ready_percent = 50;
+      run_plain(row_mix_job(rng_keys, cells, 2 * BLOCK_KEYS));
+      out_ready_percent = 100;
     endtask
 
     task run_core_reset();
@@ -983,7 +1013,7 @@ package tja_tb_env_pkg;
       ring_read(REG_INNER_BASE, value);
       if (value != 32'h0BAD_CAFE)
         fail($sformatf("INNER_BASE reads %h after the first frame past the ring reset", value));
-      for (int address = REG_OPERATOR; address <= REG_OUTER_LEN; address++) begin
+      for (int address = REG_OPERATOR; address <= REG_INNER_LEN; address++) begin
         if (address == REG_INNER_BASE)
           continue;
         ring_read(8'(address), value);
@@ -1045,6 +1075,16 @@ package tja_tb_env_pkg;
       if (value != queued_job.outer_keys.size())
         fail($sformatf("OUTER_LEN reads %0d after a refused write", value));
       finish_job(index, cycles, stalls);
+
+      // The queued job starts only once the ring has copied the counters of
+      // the job before it. The egress is held so that the queued job cannot
+      // end and move the counters on while we read them.
+      out_force_low = 1'b1;
+      repeat (12) @(negedge bus.ring_clk);
+      ring_read(REG_PAIR_COUNT, value);
+      if (value != long_job.pairs.size())
+        fail($sformatf("PAIR_COUNT %0d after a job of %0d pairs, with the next job started", value, long_job.pairs.size()));
+      out_force_low = 1'b0;
       finish_job(queued, cycles, stalls);
 
       // Register map: unknown and read-only addresses, unused bits, CTRL reads 0

@@ -270,16 +270,17 @@ package tja_tb_stimulus_pkg;
   endfunction
 
   // Inner block 0 opens with 24 keys that each match seven cells of one
-  // row in every pass, enough to fill the pair buffer while the FIFOs stay
-  // below almost full; every later inner block has one pair at its first
-  // key. With the egress blocked, those block pairs take every slot of the
-  // OID base table while block pair 0 still holds its own.
+  // row in every pass, enough to fill the pair buffer. Every later inner
+  // block has a single pair, at its first key and outer position 7, so the
+  // FIFOs stay below almost full. With the egress blocked, those block
+  // pairs take every slot of the OID base table while block pair 0 still
+  // holds its own.
   function automatic tja_model slots_job(int cells, int outer_length, int inner_blocks);
     tja_model job = new(cells);
     job.config_value = full_range(OP_EQ, 0, 32'h0300_0000, 32'h0400_0000);
     for (int position = 0; position < outer_length; position++) begin
       int cell_index = position % BLOCK_KEYS % cells;
-      job.outer_keys.push_back(cell_index == 7 ? 32'hC100_0000 : cell_index % 8 == 7 ? 32'h6000_0000 + position
+      job.outer_keys.push_back(position % BLOCK_KEYS == 7 ? 32'hC100_0000 : cell_index % 8 == 7 ? 32'h6000_0000 + position
                                                                 : 32'hC000_0000 + cell_index / 8);
     end
     for (int position = 0; position < inner_blocks * BLOCK_KEYS; position++) begin
@@ -304,6 +305,69 @@ package tja_tb_stimulus_pkg;
     job.outer_keys = '{32'hFFFF_0000, 32'hFFFF_0001, 32'hFFFF_0002};
     for (int position = 0; position < 556; position++)
       job.inner_keys.push_back(rng.below(1000));
+    job.compute();
+    return job;
+  endfunction
+
+  // Filter verdicts that differ between neighbouring inner blocks at every
+  // position. Inner block b passes position p when p[1] equals b[0], and
+  // the outer block passes where inner block 0 does not, so a filter bit
+  // taken from the other bank or from an outer key flips the verdict. Row 0
+  // of every pass holds the four in-range and the four out-of-range values
+  // that inner keys take, so every flipped verdict adds or removes a pair.
+  function automatic tja_model filter_banks_job(int cells, int inner_blocks);
+    tja_model job = new(cells);
+    job.config_value = full_range(OP_EQ, 0, 32'h0000_0900, 32'h0000_0A00);
+    job.config_value.filter_lo = 32'h0000_1000;
+    job.config_value.filter_hi = 32'h0000_1FFF;
+    for (int position = 0; position < BLOCK_KEYS; position++) begin
+      int column = position % cells;
+      bit in_range = position[1];
+      if (column < 8)
+        job.outer_keys.push_back((in_range ? 32'h1000 : 32'h3000) + 32'({column[2], column[0]}));
+      else
+        job.outer_keys.push_back((in_range ? 32'h1100 : 32'h3100) + 32'(position));
+    end
+    for (int position = 0; position < inner_blocks * BLOCK_KEYS; position++) begin
+      int block = position / BLOCK_KEYS;
+      int offset = position % BLOCK_KEYS;
+      bit in_range = offset[1] == block[0];
+      job.inner_keys.push_back((in_range ? 32'h1000 : 32'h3000) + 32'(offset[3:2]));
+    end
+    job.compute();
+    return job;
+  endfunction
+
+  // Vectors of one, two and three bits in every row, drawn at random. The
+  // columns of each width turn with the row, so the first and second pair
+  // of a vector fall on different columns from row to row. Run against a
+  // slow egress, the merge then sees stamps cur and cur + 1 together in
+  // every pairing of rows and widths.
+  function automatic tja_model row_mix_job(tja_tb_random rng, int cells, int inner_length);
+    int rows = cells / 8;
+    tja_model job = new(cells);
+    job.config_value = full_range(OP_EQ, 0, 32'h0005_0000, 32'h0006_0000);
+    for (int cell_index = 0; cell_index < cells; cell_index++) begin
+      int row = cell_index / 8;
+      case ((cell_index % 8 + 8 - row % 8) % 8)
+        2:       job.outer_keys.push_back(32'h5200_0000 + row);
+        0, 3:    job.outer_keys.push_back(32'h5210_0000 + row);
+        1, 4, 6: job.outer_keys.push_back(32'h5220_0000 + row);
+        default: job.outer_keys.push_back(32'h6000_0000 + cell_index);
+      endcase
+    end
+    for (int position = 0; position < inner_length; position++) begin
+      int draw = rng.below(100);
+      int row = rng.below(rows);
+      if (draw < 40)
+        job.inner_keys.push_back(32'h5200_0000 + row);
+      else if (draw < 70)
+        job.inner_keys.push_back(32'h5210_0000 + row);
+      else if (draw < 90)
+        job.inner_keys.push_back(32'h5220_0000 + row);
+      else
+        job.inner_keys.push_back(32'h7000_0000 + position);
+    end
     job.compute();
     return job;
   endfunction
