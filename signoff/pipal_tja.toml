@@ -68,3 +68,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.in_reset", "u_cdc.job_active", "u_cdc.job_ended", "u_cdc.job_error", "u_cdc.snapshot_seen", "u_cdc.snapshot_toggle", "u_ring.start_request"]
+reason = "single-bit levels and toggles of the start handshake, the status bits and the counter snapshot, each into a tja_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_op", "u_ring.config_signed", "u_ring.config_filter_lo", "u_ring.config_filter_hi", "u_ring.config_outer_base", "u_ring.config_inner_base", "u_ring.config_outer_len", "u_ring.config_inner_len"]
+reason = "the ring holds the configuration and refuses writes while its start request is high; the core captures it with an enable that follows from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.pair_count", "u_cdc.cycle_count", "u_cdc.stall_count"]
+reason = "the counters hold still from the job end until the ring has copied them; the ring's copy enable follows from the synchronised snapshot toggle"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.pin_sample"]
+modes = ["func"]
+reason = "asynchronous reset pin into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.pin_sample"]
+modes = ["func"]
+reason = "asynchronous reset pin into its two-flop synchroniser"
