@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. WNS and hold are the worst setup
+and hold slack at SS and FF respectively; DRC counts the sign-off deck's
+markers outside the rules that stock blocks break too. Each run has a record
+of its own beside this file.
+
+==================  ========  ================  ========  ======  =======  =========  ======  ================
+run                 commit    stage reached     WNS ps    TNS ps  hold ps  overflow   DRC     cell area um2
+==================  ========  ================  ========  ======  =======  =========  ======  ================
+trial_synthesis     603b684   synthesis         -4 (9r)   --      --       --         --      7,271 (9 rows)
+place8              964a729   placement         +36.7     0       --       --         --      6,619 (synth)
+route9              35a851d   GDS               +37.1     0       +5.8     0          --      9,072
+full1               35a851d   whole sign-off    +37.1     0       +5.8     0          159     9,072
+==================  ========  ================  ========  ======  =======  =========  ======  ================
+
+The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
+others are from the timer on placement (``place8``) or from sign-off on
+extracted parasitics. The cell area excludes macros (1,966 um2), taps and
+fill.
