@@ -28,8 +28,9 @@ Findings of the first review
        passes, about 2,048 cycles per block pair.
      - The merge takes the first two pending pairs over all heads, and up to
        two FIFOs pop in one cycle.
-     - ``test=workload`` (``FIGURE pair_cycles``), ``test=two_row``
-     - open
+     - ``test=workload`` (``FIGURE pair_cycles``), ``test=two_row`` (also
+       one- to three-bit vectors mixed in every row)
+     - passes (1,055.9 and 1,056 cycles)
    * - R2
      - high
      - Tags of (pass, inner index) wrap at every block pair, so a late row
@@ -37,7 +38,7 @@ Findings of the first review
      - Stamps counted over matching inner keys, and an OID base table whose
        slots are released in order.
      - ``test=egress_half``, ``test=burst``
-     - open
+     - passes
    * - R3
      - high
      - A stall that drops the bank enable loses key ``a`` and reads ``a+1``
@@ -45,7 +46,7 @@ Findings of the first review
      - During a stall the bank re-reads the address it sampled last, with its
        enable high; the macro models drive X on a read without enable.
      - ``test=egress_half`` (``FIGURE lost_pairs``, ``FIGURE duplicate_pairs``)
-     - open
+     - passes (0 lost, 0 duplicate)
    * - R4
      - serious
      - Shadows loaded from the current outer bank compare the old outer block
@@ -53,7 +54,7 @@ Findings of the first review
      - Shadows load from the outer bank of the next pass's block pair, once
        that block is complete.
      - ``test=late_outer``
-     - open
+     - passes
    * - R5
      - serious
      - Cells beyond a short outer block keep keys of the previous pass, and a
@@ -61,14 +62,14 @@ Findings of the first review
      - Valid bits on outer and shadow keys; a pass ends only when it has
        drained and the next shadow load is complete.
      - ``test=partial``
-     - open
+     - passes
    * - R6
      - serious
      - A clock-gated valid register holds ``out_tvalid`` through a core reset
        and the beat transfers during reset.
      - The domain's reset is ORed into every clock-gate enable.
      - ``test=core_reset``; the four-state simulation after reset
-     - open
+     - passes on RTL; the netlist check fails on scan_out, see below
    * - R7
      - serious
      - A ring without flow control loses bytes of a frame at a node in reset,
@@ -76,7 +77,7 @@ Findings of the first review
      - Ready, first and last flags on the ring; a node leaving reset drops
        bytes up to a first byte.
      - ``test=ring_reset``
-     - open
+     - passes
    * - R8
      - medium
      - The FIFO depth was not tied to the throughput claim; a burst of 128
@@ -84,20 +85,20 @@ Findings of the first review
      - The specification states the burst bound that the 18-entry FIFOs
        cover (16 pairs above twice the run length).
      - ``test=workload`` inside the bound, ``test=burst`` beyond it
-     - open
+     - passes (1,779 stall cycles in the burst)
    * - R9
      - medium
      - A ring input delay of 2.2 ns left 0.12 ns for the wire between copies.
      - Ring inputs 3.4 ns outside, 0.48 ns inside.
      - sign-off port budgets in func mode
-     - open
+     - passes (run full1)
    * - R10
      - medium
      - Stacked banks block M1 to M4 along most of the west edge, so M4 pins
        there cannot be reached.
      - West and east signal pins on M6.
      - the floorplan check in CI; sign-off routing
-     - open
+     - passes (run full1)
    * - R11
      - medium
      - ICGx1 on a 32-bit register gives about 127 ps of clock slew, and LVT
@@ -105,14 +106,14 @@ Findings of the first review
      - Clock gates sized for their load with leaf buffers, gated branches
        balanced by the tree builder, SLVT clock buffers.
      - sign-off clock slew; the insertion and skew script at SS
-     - open
+     - passes (222 ps, 17.5 ps, run full1)
    * - R12
      - low
      - Six or seven rows give five or six passes per block.
      - ``GRID_ROWS`` is 8, 9 or 10; the floorplan puts the banks in one row
        below about 92 um of core height.
      - the trial synthesis record in runs/; ``FIGURE pair_cycles``
-     - open
+     - passes
 
 Cases of the second review
 --------------------------
@@ -134,8 +135,9 @@ Cases of the second review
      - A block pair end marker travels with the keys; its slot is released
        once ``cur`` reaches the stamp count at the marker, at once when the
        block pair had no match.
-     - ``test=burst`` (block pairs without matches)
-     - open
+     - ``test=burst`` (block pairs without matches, and all four slots in
+       use while egress is held)
+     - passes
    * - S2
      - high
      - A merge that sees only FIFO heads sends row 1 stamp 6 before row 0
@@ -144,7 +146,7 @@ Cases of the second review
      - Each FIFO shows its first two entries, and a row can pop two in one
        cycle.
      - ``test=two_row``
-     - open
+     - passes
    * - S3
      - high
      - The last beat of a job leaves before the job's end is known, so
@@ -152,21 +154,21 @@ Cases of the second review
      - The newest full word is held until another pair arrives or the job
        ends; a job without pairs sends one beat with ``out_tkeep = 0``.
      - ``test=job_end``, ``test=partial``
-     - open
+     - passes
    * - S4
      - high
      - Every node drops the first complete frame after reset, and a node
        reset in mid-frame makes the next node join two frames.
      - A first-byte flag on the ring; a first byte always starts a frame.
      - ``test=ring_reset``
-     - open
+     - passes
    * - S5
      - medium
      - Beats left over from an empty or aborted job enter the next job.
      - The DMA sends nothing for an empty relation and is reset with the core;
        ``in_tready`` stays low outside a job.
      - ``test=partial`` (empty relation), ``test=core_reset``
-     - open
+     - passes
 
 Parts no reviewer reached
 -------------------------
@@ -199,3 +201,68 @@ specification and covered as listed.
    * - start and status handshakes when one domain resets alone
      - four-phase start with the armed rule, snapshot toggle with settling
      - ``test=core_reset``, ``test=ring_reset``
+
+Faults found during implementation
+----------------------------------
+
+These were found while the RTL, the testbench and the layout were written,
+by reasoning or by the project's own checks, and are fixed or open as the
+last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - D1
+     - high
+     - The slot release compared ``cur`` for equality with the record's
+       stamp. Two block pairs of one match each end back to back; ``cur``
+       steps past the second record's stamp by two while the first record
+       leaves the queue, so the second never matches and the job hangs.
+     - The record leaves once ``cur`` has reached or passed its stamp, read
+       from the sign of the 9-bit difference.
+     - found by reasoning; no run was seen to fail on the old rule, and
+       ``test=burst`` and ``test=random`` run short block pairs with few
+       matches
+     - fixed
+   * - D2
+     - serious
+     - A start pending at a job's end starts the next job at once and clears
+       the counters while the ring is still copying them.
+     - The ring's last-seen snapshot toggle is synchronised back, and a new
+       job starts only once it matches.
+     - ``test=job_end`` (``PAIR_COUNT`` of a job ended with the next queued)
+     - passes
+   * - D3
+     - serious
+     - A core reset of four core cycles is shorter than one ring cycle, so
+       the ring can miss it.
+     - The core stretches its reset flag by 31 core cycles before it
+       crosses, which holds for ring periods up to about 8 ns.
+     - not covered: ``test=core_reset`` holds the reset for many ring cycles
+     - open (no test)
+   * - D4
+     - serious
+     - In the routed netlist each ``scan_out`` carries its chain's last flop.
+       Seven chains end on flops without a reset, so in the functional mode
+       those outputs are unknown after reset, where the RTL ties them low.
+     - Each ``scan_out`` is driven by an AND of the chain's end and
+       ``scan_mode``.
+     - the reset-state check on the routed netlist
+     - fix in progress
+   * - D5
+     - medium
+     - The stall also reaches 158 register D pins (the filter read and the
+       bank address multiplexers), not only clock-gate enables, and the
+       worst of them had 43.7 ps of setup slack at SS, against 240 ps to the
+       enables.
+     - None needed while it meets timing; the fixed-path report covers both
+       kinds of endpoint.
+     - the fixed-path report at SS and FF
+     - passes
