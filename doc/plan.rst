@@ -619,6 +619,15 @@ and 64 comparators, the FIFOs 8 x 18 entries of 29 bits, and the rest about
 the first synthesis, and the cells came out higher (runs/ keeps the counts for
 each ``GRID_ROWS``).
 
+RTL freeze
+----------
+
+The RTL was frozen at commit f60eb31, with ``GRID_ROWS`` = 9 (72 cells per
+pass). The 54% starting utilization gave a die of 181.008 x 113.130 um
+(20,477 um\ :sup:`2`) around a core of 176.688 x 108.810 um. From the freeze
+on, every RTL change names the report, review finding or failing test that
+calls for it, and coverage is checked at every landing.
+
 Verification
 ------------
 

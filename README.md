@@ -44,6 +44,12 @@ Note on the outline: the layout of run `full1` had a core of exactly 1.6 but
 a die of 1.577. The floorplan now gives the die itself 1.6 (181.0 x 113.1 um
 at 53.9%); that layout is the one the open power-grid work is judged on.
 
+## RTL freeze
+
+The RTL is frozen at commit f60eb31 with `GRID_ROWS` = 9. The die outline
+that the 54% starting utilization gave is 181.008 x 113.130 um
+(20,477 um2), with a core of 176.688 x 108.810 um.
+
 ## Using the repository
 
 The tools that the project needs are the `signoff` command, the four team
