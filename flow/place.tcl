@@ -141,6 +141,56 @@ report_fixed_paths $channel "key broadcast" [get_cells $broadcast_sources] [get_
 report_fixed_paths $channel "stall enables" [get_cells $stall_flag_sources] [get_pins $stall_enable_targets]
 close $channel
 
+# Landing gates
+# The first stage of each reset synchroniser is bounded only by the
+# set_max_delay from its pin, which the timer's own check counts as
+# unconstrained; every other endpoint must be timed.
+check_setup -verbose -unconstrained_endpoints -no_clock > $flow_dir/reports/check_setup.txt
+set untimed {}
+set channel [open $flow_dir/reports/check_setup.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match {u_*_reset_sync.pin_sample*} $pin]} {
+    lappend untimed $pin
+  }
+}
+close $channel
+if {[llength $untimed] > 0} {
+  error "place: [llength $untimed] endpoints without a constraint, first [lindex $untimed 0]"
+}
+
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "place: $floating supply pins are not on a supply net"
+}
+
+set die [$block getDieArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "place: macro [$inst getName] lies outside the die"
+  }
+  foreach other $macro_boxes {
+    lassign $other name lx ly ux uy
+    if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+      error "place: macros [$inst getName] and $name overlap"
+    }
+  }
+  lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "place: every endpoint timed, every supply pin connected, [llength $macro_boxes] macros legal"
+
 write_db $flow_dir/3_place.odb
 write_def $flow_dir/3_place.def
 write_verilog -remove_cells [list $tap_cell] $flow_dir/3_place.v
