@@ -1,0 +1,265 @@
+Pipal-TJA integration
+=====================
+
+``pipal_tja`` is a flat ASAP7 hard macro with six SRAM macros inside. The chip
+carries four copies, one per DDR5-4800 channel, clocks each from its channel
+and chains their configuration rings. These notes tell the chip's top-level
+owner what the block needs from its surroundings. The ports and the ring
+protocol are described in *Pipal-TJA interface*, and the reasons behind the
+budgets in *Pipal-TJA specification*, section Timing budgets.
+
+Measured figures come from the routed layout of runs route9 and
+full1 (commit 35a851d), which is the layout in ``build/flow`` today. The
+floorplan has since been changed to give the die an aspect ratio of exactly
+1.6 (181.008 x 113.130 um), and the power grid is being reworked, so the
+outline and supply geometry below will change with the next layout. The LEF
+that ``make views`` writes is always the authority.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/views/`` from the final
+layout, and ``make check-views`` checks it against the design.
+
+==========================  =====================================================
+file                        content
+==========================  =====================================================
+``pipal_tja.lef``           abstract: outline, signal pins on their layers, M1 to
+                            M8 blocked over the whole die, VDD and VSS on M9
+``pipal_tja_ss.lib``        timing model at SS, 0.63 V, 100 C
+``pipal_tja_ff.lib``        timing model at FF, 0.77 V, 0 C
+``pipal_tja.v``             routed netlist, without taps and fill
+``pipal_tja.spef``          parasitics of the routed netlist
+``pipal_tja.gds``           layout, merged with the kit's cells
+``pipal_tja_func.sdc``      block constraints of the functional mode
+``pipal_tja_shift.sdc``     block constraints of scan shift
+==========================  =====================================================
+
+Each timing model is written in a session that holds its own corner alone. We
+found that a fast model written with both corners loaded keeps the slow
+corner's minimum periods (804.8 ps instead of 453.1 ps on ``core_clk``), so
+the check compares the two models on every egress output and on both clocks.
+
+The models are written from the functional constraints without their
+``set_driving_cell`` line, because a timing model can count the port drivers
+into every arc while the chip times its own drivers on top. With the present
+router the SS model came out the same with and without the line, and we keep
+the copy so that the views do not depend on that. The arcs do include the block's derates (5% on
+cells and nets, 10% on the SRAMs), so the chip must not derate the
+``pipal_tja`` cell a second time. The models cover the functional mode with
+``scan_en`` and ``scan_mode`` at 0. Shift timing at the chip must be checked
+flat, with the netlist, the SPEF and ``pipal_tja_shift.sdc``.
+
+The parasitics are the flow's extraction of the final layout. The kit has one
+set of extraction rules, so the same SPEF serves both corners. Sign-off
+extracts again with its own settings, and on this layout its parasitics moved
+the port figures below by 5 ps or less.
+
+Both SDC files source the sign-off tool's SDC helper, which places the port
+budgets at the registers' mean clock arrival. They must be read where that
+helper is installed.
+
+Outline and pins
+----------------
+
+The die is 179.712 x 113.940 um (DIEAREA of the final DEF), with its origin at
+the lower left corner. Every signal pin sits on the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 30
+
+   * - pins
+     - edge
+     - layer
+     - position
+   * - ``in_*`` (148)
+     - west
+     - M6
+     - y = 58.9 to 105.1 um
+   * - ``out_*`` (147)
+     - east
+     - M6
+     - y = 30.2 to 101.3 um
+   * - ``core_clk``
+     - east
+     - M6
+     - y = 5.14 um, next to the southeast corner
+   * - ``ring_*``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``scan_mode`` (29)
+     - north
+     - M5
+     - x = 101.4 to 141.8 um
+   * - ``scan_in``, ``scan_out`` (32)
+     - north
+     - M7
+     - x = 15.7 to 164.9 um
+
+Signals inside the block use M2 to M7, and the SRAMs block M1 to M4. The
+chip must not route over the block on M1 to M8.
+
+Power
+-----
+
+VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide, running
+from y = 2.151 to 111.789 um, with a VSS strap 1.0 um to the left of each VDD
+strap. The pairs repeat every 10.8 um, so the left edges of the VSS straps
+are at x = 3.36 + 10.8 k um for k = 0 to 16, and those of the VDD straps at
+x = 5.96 + 10.8 k um for k = 0 to 15. Below them the block has its own M8, M5
+and M6 straps and M1 and M2 rails.
+
+The chip's grid must join every M9 strap along its length, either from above
+through V9 or by continuing its own M9 straps onto them at the same pitch and
+offsets. The block's static IR drop is judged at its own M9 pins, with every
+point of every strap held at the supply. Its limit is 3% on each rail, and the
+drop in the chip's grid above the block comes on top of that, so the chip
+must budget its own share separately.
+
+On the layout of run full1, sign-off measured 5.75% on VDD and 5.81% on VSS.
+This is over the limit and is an open sign-off item. The same run gave 62.4 mW
+on the workload, 46.6 mW of it in the SRAMs (an estimate, see below).
+
+Clocks
+------
+
+``core_clk`` is half of the channel's 2.4 GHz clock. It comes from the
+channel clock divider, which stands next to the block's southeast corner where
+the ``core_clk`` pin is. All four copies run their rings on the same
+``ring_clk``, which is asynchronous to ``core_clk``.
+
+============  ============  ===========  ====================  =========  ========
+clock         frequency     uncertainty  insertion, SS         skew, SS   sinks
+                            (setup,
+                            hold)
+============  ============  ===========  ====================  =========  ========
+``core_clk``  1.2 GHz       25, 10 ps    203.7 to 221.3 ps     17.6 ps    15,082
+              (833.333 ps)
+``ring_clk``  250 MHz       120, 10 ps   122.5 to 124.8 ps     2.3 ps     392
+============  ============  ===========  ====================  =========  ========
+
+The insertion and skew were measured by the flow on the extracted layout of
+run route9 (``build/flow/reports/final_timing.txt``), late at SS, from the
+clock pin to every register and SRAM clock pin. The timing models carry the
+clock-tree latency of each corner (``core_clk`` 170 to 200 ps at SS and 115 to
+136 ps at FF, early to late, for a 20 ps clock slew), and the chip's clock
+tree must be balanced against those figures.
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF, and every port has a
+register next to its pin. The minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 12 28
+
+   * - ports
+     - direction
+     - clock
+     - budget outside
+   * - ``in_tvalid``, ``in_tdata``, ``in_tkeep``, ``in_tlast``, ``in_tuser``
+     - in
+     - core_clk
+     - 400 ps
+   * - ``in_tready``
+     - out
+     - core_clk
+     - 400 ps
+   * - ``out_tvalid``, ``out_tdata``, ``out_tkeep``, ``out_tlast``
+     - out
+     - core_clk
+     - 375 ps
+   * - ``out_tready``
+     - in
+     - core_clk
+     - 375 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_in_first``, ``ring_in_last``, ``ring_out_ready``
+     - in
+     - ring_clk
+     - 3.4 ns
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_out_first``, ``ring_out_last``, ``ring_in_ready``
+     - out
+     - ring_clk
+     - 1.8 ns
+   * - ``scan_in[0..14]``, ``scan_out[0..14]``
+     - both
+     - core_clk
+     - 167 ps (func), 1.0 ns (shift)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - both
+     - ring_clk
+     - 800 ps (func), 1.0 ns (shift)
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - 833 ps to the first flop, no hold
+
+The ring is daisy-chained. The host drives copy 0's ``ring_in_*``, each copy's
+``ring_out_*`` drives the next copy's ``ring_in_*``, and each ``ring_in_ready``
+goes back to the previous copy's ``ring_out_ready``. An input path gets
+0.48 ns inside the block, which leaves 4.0 - 0.12 - 0.48 = 3.4 ns outside
+after the 120 ps uncertainty. The 1.8 ns outside an output must cover the
+wire and the next copy's 0.48 ns input path, so the wire between two copies,
+together with any ``ring_clk`` skew between them, may take up to 1.3 ns.
+
+The models give these figures at a 20 ps slew and a 4 fF load (measured on the
+views of run route9's layout, in ps).
+
+====================  ============================  =======  =======
+pin                   figure                        SS       FF
+====================  ============================  =======  =======
+``out_tdata[0]``      clock to output, late         369.6    211.2
+``out_tvalid``        clock to output, late         373.0    213.5
+``in_tready``         clock to output, late         393.6    227.1
+``ring_out_valid``    clock to output, late         270.6    142.8
+``in_tdata[0]``       setup                         23.2     -25.4
+``in_tdata[0]``       hold                          86.2     85.4
+``out_tready``        setup                         157.6    44.8
+``ring_in_valid``     setup                         113.3    39.0
+====================  ============================  =======  =======
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each
+acts on its own domain alone. Each is synchronised by two flops in its domain,
+so the domain's clock must run while the pin is low, and the pin must stay low
+for at least four cycles of that clock (3.3 ns for the core, 16 ns for the
+ring).
+
+The DMA that feeds ``in_*`` must be reset together with the core, and it must
+not send the rest of a job that a core reset has cut. The configuration
+registers are reset by neither pin, so the host writes them all before the
+first job.
+
+Scan
+----
+
+=========  ===========  =============  ===============================
+mode       ``scan_en``  ``scan_mode``  clocks
+=========  ===========  =============  ===============================
+func       0            0              ``core_clk`` 1.2 GHz,
+                                       ``ring_clk`` 250 MHz
+shift      1            1              both at 200 MHz
+=========  ===========  =============  ===============================
+
+The chip must hold both pins at 0 in normal operation. The block has 16
+chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 run on
+``core_clk`` and hold 1,004 or 1,005 flops each, and chain 15 runs on
+``ring_clk`` with 392 flops (15,466 flops in all on run route9's layout). Every
+stage inverts, so a chain of odd length returns the shifted pattern inverted.
+The flow writes the order of every chain into its scan report
+(``build/flow/reports/scan_chains.txt``). In ``scan_mode`` the synchronised
+resets are held inactive, so the reset pins do not disturb shift or capture.
+
+SRAMs
+-----
+
+The four ``fakeram7_256x32`` key banks and the two ``fakeregfile_128x64``
+halves of the pair buffer have typical views only. Both timing models use
+those same views, with a 10% derate, so every SRAM timing figure in them is an
+estimate at SS and at FF. Their power is an estimate of 3 mW for each
+``fakeram7_256x32`` and 4 mW for each ``fakeregfile_128x64``.
