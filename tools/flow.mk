@@ -13,7 +13,8 @@ LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: floorplan pdn place cts route finish gds layout-picture check-floorplan FORCE
+.PHONY: floorplan pdn place cts route finish gds layout-picture check-floorplan views check-views \
+  check-views-fail FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -119,6 +120,69 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(FLOW_DIR)/layout.log 2>&1 || { tail -n 20 $(FLOW_DIR)/layout.log; exit 1; }
 	@test -s $@
+
+# Hand-off views
+# The abstract and each corner's timing model come from sessions of their own, and the netlist,
+# parasitics, GDS and constraints are copied beside them, each only when its content changed.
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 2
+VIEWS_FILES := pipal_tja.lef pipal_tja_ss.lib pipal_tja_ff.lib pipal_tja.v pipal_tja.spef pipal_tja.gds \
+               pipal_tja_func.sdc pipal_tja_shift.sdc
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+
+$(VIEWS_DIR)/run/lef.inputs: $(FLOW_DIR)/final.odb FORCE
+	$(call flow_stamp,$< flow/settings.tcl flow/views.tcl,$(VIEWS_THREADS) $(LAYPNR_VERSION))
+
+$(VIEWS_DIR)/pipal_tja.lef: private FLOW_ENV += VIEWS_DIR=$(VIEWS_DIR) VIEW=lef
+$(VIEWS_DIR)/pipal_tja.lef: $(VIEWS_DIR)/run/lef.inputs
+	$(call flow_run,flow/views.tcl,$@,$(VIEWS_DIR)/run/lef.log,$(VIEWS_THREADS))
+
+# The corners' digests come from a pattern rule, so make must be told to keep them.
+.PRECIOUS: $(VIEWS_DIR)/run/%.inputs
+$(VIEWS_DIR)/run/%.inputs: $(FLOW_DIR)/final.odb FORCE
+	$(call flow_stamp,$< $(FLOW_DIR)/final.spef $(FLOW_COMMON) flow/views.tcl,$* $(VIEWS_THREADS) $(LAYPNR_VERSION))
+
+$(VIEWS_DIR)/pipal_tja_ss.lib: private FLOW_ENV += VIEWS_DIR=$(VIEWS_DIR) VIEW=ss
+$(VIEWS_DIR)/pipal_tja_ff.lib: private FLOW_ENV += VIEWS_DIR=$(VIEWS_DIR) VIEW=ff
+$(VIEWS_DIR)/pipal_tja_%.lib: $(VIEWS_DIR)/run/%.inputs
+	$(call flow_run,flow/views.tcl,$@,$(VIEWS_DIR)/run/$*.log,$(VIEWS_THREADS))
+	@grep -h "^views $*:" $(VIEWS_DIR)/run/$*.log
+
+define views_copy
+	@mkdir -p $(@D)
+	@cmp -s $(1) $@ || { cp $(1) $@.new && mv $@.new $@ && echo "$(1) copied to $@"; }
+endef
+
+$(VIEWS_DIR)/pipal_tja.v: $(FLOW_DIR)/final.v FORCE
+	$(call views_copy,$<)
+
+# The parasitics are written in the same run as the final database.
+$(VIEWS_DIR)/pipal_tja.spef: $(FLOW_DIR)/final.odb FORCE
+	$(call views_copy,$(FLOW_DIR)/final.spef)
+
+$(VIEWS_DIR)/pipal_tja.gds: $(FLOW_DIR)/final.gds FORCE
+	$(call views_copy,$<)
+
+$(VIEWS_DIR)/pipal_tja_%.sdc: constraints/%.sdc FORCE
+	$(call views_copy,$<)
+
+# Views check, and the same check on an abstract with one pin taken out, which must fail on it
+check-views: views
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --out $(VIEWS_DIR)/run/check
+
+check-views-fail: views
+	@mkdir -p $(VIEWS_DIR)/run/failing
+	@awk '$$1 == "PIN" && $$2 == "out_tlast" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "out_tlast" { skip = 0 }' \
+	  $(VIEWS_DIR)/pipal_tja.lef > $(VIEWS_DIR)/run/failing/no_out_tlast.lef
+	@if python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def \
+	     --lef $(VIEWS_DIR)/run/failing/no_out_tlast.lef --out $(VIEWS_DIR)/run/failing > $(VIEWS_DIR)/run/failing/check.log 2>&1; then \
+	  echo "FAIL check-views-fail: the check passed an abstract without out_tlast, log $(VIEWS_DIR)/run/failing/check.log"; exit 1; \
+	elif grep -E "^FAIL .*out_tlast" $(VIEWS_DIR)/run/failing/check.log; then \
+	  echo "PASS check-views-fail: the check failed on the missing pin"; \
+	else \
+	  echo "FAIL check-views-fail: no FAIL line names out_tlast, log $(VIEWS_DIR)/run/failing/check.log"; exit 1; \
+	fi
 
 # Floorplan check, on the floorplan and on the placed design
 check-floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb
