@@ -64,6 +64,8 @@ ASAP7 platform under `$FLOW_HOME`. Builds go to `build/`.
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
-registers, doc/design_review.rst keeps the review findings with their tests,
+registers, doc/integration.rst tells the chip's top level how to use the
+block and its views (`make views`), doc/design_review.rst keeps the review
+findings with their tests,
 and runs/ keeps the table of runs and the record of each one that decided
 something.
