@@ -67,6 +67,8 @@ package tja_tb_env_pkg;
     int ring_high_edges = 0;
     bit core_quiet = 1'b0;
     bit ring_quiet = 1'b0;
+    realtime ring_rise_time = 0.0;
+    realtime ring_period = 0.0;
 
     task count_core_edges();
       forever begin
@@ -87,6 +89,9 @@ package tja_tb_env_pkg;
     task count_ring_edges();
       forever begin
         @(posedge bus.ring_clk);
+        if (ring_rise_time > 0.0)
+          ring_period = $realtime - ring_rise_time;
+        ring_rise_time = $realtime;
         if (bus.ring_rst_n === 1'b0) begin
           ring_low_edges++;
           ring_high_edges = 0;
@@ -903,6 +908,22 @@ package tja_tb_env_pkg;
       out_ready_percent = 100;
     endtask
 
+    // Short core resets
+    // Without the stretch of the core's reset flag, a four-cycle reset would
+    // slip between two ring_clk edges whenever it falls inside a window of
+    // one ring period less four core periods (0.67 ns at 250 MHz). We spread
+    // the placements an eighth of a ring period apart, closer than that
+    // window, so that at least one of them lands inside it.
+    localparam int SHORT_RESET_PLACEMENTS = 8;
+    localparam int SHORT_RESET_CYCLES = 4;
+
+    function realtime ring_phase();
+      realtime phase = $realtime - ring_rise_time;
+      while (phase >= ring_period)
+        phase -= ring_period;
+      return phase;
+    endfunction
+
     task run_core_reset();
       tja_model first_job = equal_keys_job(rng_keys, cells, 50, 70, 8);
       tja_model cut_job = workload_job(rng_keys, cells, 256, 768);
@@ -910,6 +931,7 @@ package tja_tb_env_pkg;
       bit [31:0] cycles, stalls, value;
       int index;
       int waited = 0;
+      int last_pairs;
 
       run_plain(first_job);
 
@@ -964,6 +986,82 @@ package tja_tb_env_pkg;
       write_start(index);
       finish_job(index, cycles, stalls);
       check_status(DONE, JOB_STATE | CORE_IN_RESET | CORE_RESET_SEEN, "after the first job past the core reset");
+
+      // Four-cycle resets at eight phases against ring_clk
+      last_pairs = last_job.pairs.size();
+      for (int placement = 0; placement < SHORT_RESET_PLACEMENTS; placement++)
+        run_short_core_reset(placement, last_pairs);
+    endtask
+
+    task run_short_core_reset(int placement, inout int last_pairs);
+      tja_model held_job = equal_keys_job(rng_keys, cells, 64, 4 * BLOCK_KEYS, 32);
+      tja_model next_job = equal_keys_job(rng_keys, cells, 40 + 20 * placement, 120, 6);
+      dma_shape_t slow = plain_shape();
+      realtime earliest = placement * ring_period / SHORT_RESET_PLACEMENTS;
+      realtime latest = earliest + ring_period / (2 * SHORT_RESET_PLACEMENTS);
+      realtime phase;
+      bit [31:0] cycles, stalls, value;
+      longint taken;
+      int index;
+      int waited = 0;
+
+      // Egress held, a START pending behind the job
+      slow.gap_percent = 70;
+      slow.gap_max = 4;
+      out_force_low = 1'b1;
+      start_job(held_job, slow, index);
+      wait_start_taken();
+      ring_write(REG_CTRL, 32'h1);
+      check_status(BUSY | START_PENDING, JOB_STATE | CORE_IN_RESET | CORE_RESET_SEEN,
+                   "with a start pending before a short core reset");
+
+      // Reset at the placement's phase with both outputs high. The slow DMA
+      // leaves the ingress waiting for beats, so in_tready is high most of
+      // the time while the held job runs.
+      @(negedge bus.core_clk);
+      phase = ring_phase();
+      while (!(bus.out_tvalid === 1'b1 && bus.in_tready === 1'b1 && phase >= earliest && phase < latest)) begin
+        @(negedge bus.core_clk);
+        phase = ring_phase();
+        if (++waited > 5000)
+          fail($sformatf("short core reset %0d: no waiting beat with in_tready high at %0.3f ns after a ring_clk edge",
+                         placement, earliest));
+      end
+      $display("short core reset %0d: core_rst_n falls %0.3f ns after a ring_clk rising edge", placement, phase);
+
+      bus.next_core_rst_n = 1'b0;
+      core_live = 1'b0;
+      dma_abort = 1'b1;
+      clear_jobs();
+      repeat (3) @(negedge bus.core_clk);
+      if (bus.in_tready !== 1'b0 || bus.out_tvalid !== 1'b0)
+        fail($sformatf("in_tready %b, out_tvalid %b three edges into a short core reset", bus.in_tready, bus.out_tvalid));
+      core_live = 1'b1;
+      idle_expected = 1'b1;
+      out_force_low = 1'b0;
+      repeat (SHORT_RESET_CYCLES - 3) @(negedge bus.core_clk);
+      bus.next_core_rst_n = 1'b1;
+
+      // The DMA offers the next job's beats while the dropped start must not run
+      while (dma_jobs.size() != 0)
+        @(negedge bus.core_clk);
+      dma_abort = 1'b0;
+      taken = in_beats_taken;
+      queue_job(next_job, plain_shape(), index);
+      repeat (40) @(negedge bus.ring_clk);
+      check_status(CORE_RESET_SEEN, JOB_STATE | CORE_IN_RESET | CORE_RESET_SEEN,
+                   $sformatf("after short core reset %0d", placement));
+      ring_read(REG_PAIR_COUNT, value);
+      if (value != last_pairs)
+        fail($sformatf("PAIR_COUNT %0d after short core reset %0d, %0d before it", value, placement, last_pairs));
+      repeat (200) @(negedge bus.core_clk);
+      if (received_data.size() != 0 || in_beats_taken != taken)
+        fail($sformatf("a job ran after short core reset %0d before a new START", placement));
+
+      write_config(next_job);
+      write_start(index);
+      finish_job(index, cycles, stalls);
+      last_pairs = next_job.pairs.size();
     endtask
 
     task run_ring_reset();
