@@ -245,8 +245,9 @@ last column says.
        the ring can miss it.
      - The core stretches its reset flag by 31 core cycles before it
        crosses, which holds for ring periods up to about 8 ns.
-     - not covered: ``test=core_reset`` holds the reset for many ring cycles
-     - open (no test)
+     - ``test=core_reset`` (four-cycle resets at eight phases against
+       ``ring_clk``; it fails on a copy of the RTL without the stretch)
+     - passes
    * - D4
      - serious
      - In the routed netlist each ``scan_out`` carries its chain's last flop.

@@ -245,7 +245,10 @@ running job                  aborted; its keys and pairs are lost, the core coun
 DMA                          must be reset with the core and must not send the rest of the
                              aborted job
 ring                         keeps running; ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1,
-                             ``BUSY`` and ``DONE`` read 0, counter copies keep their values
+                             ``BUSY`` and ``DONE`` read 0, counter copies keep their values;
+                             after a reset of a few core cycles ``CORE_IN_RESET`` is 1 for
+                             only about 7 ``ring_clk`` cycles, so only ``CORE_RESET_SEEN``
+                             is sure to be seen
 pending ``START``            dropped, never started; ``START_PENDING`` clears
 first cycle after reset      ``in_tvalid`` high is not taken (no job runs); a ``START``
                              written after the reset runs a normal job
