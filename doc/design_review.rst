@@ -267,3 +267,13 @@ last column says.
        kinds of endpoint.
      - the fixed-path report at SS and FF
      - passes
+   * - D6
+     - high
+     - The power grid fed each macro sideways along the M6 straps that cross
+       it, from outside its halo. At 62 mW of workload power, three
+       quarters of it in the macros, the drop at the pair buffer was 5.8%
+       against 3%, and the M5-to-M8 via stacks broke the M6 width rule.
+     - M7 straps added, M8 at half the pitch, each strap layer joined only to
+       its neighbours, and the straps from M6 up run on over the macros.
+     - sign-off ``ir`` and ``drc`` (run pdn2: 1.31% and 0.73%, no marker)
+     - passes

@@ -566,9 +566,13 @@ banks nearest the west edge.
 
 The macros block M1 to M4, so west and east signal pins are on M6, and north
 pins on M5 and M7. Signals route on M1 to M7 and only power uses M8 and M9.
-The grid has M1 and M2 followpin rails, M5 and M6 straps, and M8 and M9 straps
-with the block's supply pins on M9. The macros join the grid through M5 straps
-over their M4 pins. Static IR drop is at most 3% on VDD and on VSS; the chip's
+The grid has M1 and M2 followpin rails, M5, M6 and M7 straps at 5.4 um, M8
+straps at 5.4 um and M9 straps at 10.8 um with the block's supply pins on M9.
+Each strap layer from M5 up joins only its neighbours, because a via stack
+from M5 to M8 leaves M6 pads wider than the deck allows. The macros join the
+grid through M5 straps over their M4 pins, and the core straps from M6 up run
+on over them, so the macros, which draw about three quarters of the block's
+power, are fed from above. Static IR drop is at most 3% on VDD and on VSS; the chip's
 own grid above the block takes its share of the drop separately.
 
 Clock tree

@@ -103,10 +103,19 @@ set chains $ordered
 
 # Stitching
 # SDFHx* has QN only, so every stage inverts. The old driver of each scan
-# output (a tie through a buffer) is cut off, and a buffer from the last QN
-# takes its place to keep the port load off the functional net.
+# output (a tie through a buffer) is cut off, and an AND gate of the last QN
+# and scan_mode takes its place. The gate holds scan_out at 0 in func mode
+# as the RTL does, because a chain may end on a register that is never
+# reset. A buffer behind the gate drives the pin, because the port buffering
+# before the clock tree leaves the gate's output without one.
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
 set buffer_master [[ord::get_db] findMaster $scan_buffer]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+if {$scan_mode eq "NULL"} {
+  error "scan stitch: scan_mode drives nothing"
+}
 set pin_places {}
+set gates {}
 set index 0
 foreach entry $chains {
   lassign $entry clock members
@@ -129,12 +138,15 @@ foreach entry $chains {
       $iterm disconnect
     }
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $scan_out
-  lassign [lrange [lindex $members end] 1 2] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  lappend gates [list $gate $buffer]
 
   lappend pin_places [list "scan_in\[$index\]" [lindex $members 0 1]]
   lappend pin_places [list "scan_out\[$index\]" [lindex $members end 1]]
@@ -150,11 +162,29 @@ set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set layer [[ord::get_db_tech] findLayer $scan_pin_layer]
 set spacing [expr {4.0 * [$layer getPitch] / $dbu}]
 set next_free 0.0
+set pin_x [dict create]
 foreach place [lsort -integer -index 1 $pin_places] {
   lassign $place port x
   set x [expr {max(double($x) / $dbu, $next_free)}]
   place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_top] -force_to_die_boundary
+  dict set pin_x $port $x
   set next_free [expr {$x + $spacing}]
+}
+
+# Output gates
+# Each gate and its buffer go in the top row below the pin, and the
+# legalizer settles them.
+set row_top [expr {[[$block getCoreArea] yMax] - round($row_height * $dbu)}]
+set index 0
+foreach pair $gates {
+  lassign $pair gate buffer
+  set x [expr {round([dict get $pin_x "scan_out\[$index\]"] * $dbu)}]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $row_top
+  $buffer setLocation $x $row_top
+  foreach inst $pair {
+    $inst setPlacementStatus PLACED
+  }
+  incr index
 }
 
 # Scan report

@@ -60,14 +60,19 @@ set scan_pin_layer M7
 set core_clock_corner_offset 3.0
 
 # Power grid
+# The M5 to M7 widths come from the kit's width tables, and every strap
+# stays under its layer's maximum width in the deck (M5 0.48, M6 and M7 0.64,
+# M8 and M9 2.0 um). Each strap holds width, VDD to VSS spacing, pitch and
+# offset.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.4}
+set m7_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.6}
+set m8_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
-set stack_cut_pitch {0.34 0.114}
-set top_cut_pitch 0.114
+set m6_m7_cut_pitch {0.34 0.078}
+set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
 
 # Placement and repair
@@ -76,6 +81,7 @@ set clock_layers M4-M7
 set place_density 0.62
 set core_chains 15
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 set clock_wire_layer M5
 
 # Fixed one-cycle paths, by flat name

@@ -304,7 +304,22 @@ proc source_port {iterm} {
   return ""
 }
 
-# Loads of a net through buffers and inverters: scan inputs and ports
+# The AND gate before a scan output, which passes the chain while its other
+# input, from scan_mode, is high
+proc is_output_gate {inst} {
+  if {![string match AND2x* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin {A B} {
+    if {[source_port [$inst findITerm $pin]] eq "scan_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Loads of a net through buffers, inverters and output gates: scan inputs
+# and ports
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -323,7 +338,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list flop $inst]
-        } elseif {[is_buffer [$inst getMaster]]} {
+        } elseif {[is_buffer [$inst getMaster]] || [is_output_gate $inst]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
