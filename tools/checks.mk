@@ -2,7 +2,7 @@
 # the top Makefile or used alone with make -f
 
 FLOW_DIR ?= build/flow
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(FLOW_DIR)/checks
 CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 3600
 CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/3_place.v)

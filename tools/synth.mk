@@ -9,7 +9,7 @@ SYNTH_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_NETLIST := $(SYNTH_DIR)/pipal_tja.v
 
-EQUIV_NETLIST ?= build/flow/3_place.v
+EQUIV_NETLIST ?= $(FLOW_DIR)/3_place.v
 EQUIV_DIR ?= build/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
