@@ -112,7 +112,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.inputs
 
 # Picture
 # laypnr draws nothing, so OpenROAD's viewer renders the DEF off screen.
-$(FLOW_DIR)/layout.inputs: $(FLOW_DIR)/3_place.def FORCE
+$(FLOW_DIR)/layout.inputs: $(FLOW_DIR)/final.def FORCE
 	$(call flow_stamp,$< flow/settings.tcl flow/picture.tcl,$(OPENROAD_VERSION))
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
