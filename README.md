@@ -12,37 +12,39 @@ core runs at 1.2 GHz on `core_clk`, and a daisy-chained register ring on
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**: the static IR drop and one DRC rule of the
-power grid are still open (see below and signoff/pending).
+The block is signed off: the whole run of the `signoff` command on the
+layout of commit a9c8388 (run `signoff1`) ended in SIGNOFF PASS, in both
+modes at SS, TT and FF, and the project's own checks passed on the same
+layout.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `full1` (runs/full1.rst) on the
-layout built from commit 35a851d, unless the row names another run.
+Figures come from run `signoff1` (runs/signoff1.rst, excerpt in
+runs/signoff1_report.txt) and from the project's scripts on the same layout.
+The SRAMs have typical views only, so every figure that involves their timing
+or power is an estimate.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 25 ps | slack >= 0 | +37.1 ps (func), +567 ps (shift) | met |
-| hold, SS and FF, 10 ps | slack >= 0 | +5.8 ps (FF, both modes) | met |
-| ring_clk 250 MHz, 120 ps | slack >= 0 | included above | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 25 ps | slack >= 0 | +41.2 ps (func), +519 ps (shift) | met |
+| hold, SS and FF, 10 ps | slack >= 0 | +4.5 ps (FF, both modes), +30.0 ps (SS) | met |
+| ring_clk 250 MHz, 120 ps | slack >= 0 | included in the rows above | met |
 | port budgets (ingress 400 ps, egress 375 ps, ring 3.4 / 1.8 ns) | sign-off sdc check | 21 of 21 items | met |
-| core clock insertion, SS | <= 350 ps | 222.2 ps | met |
-| core clock skew, SS | <= 80 ps | 17.5 ps | met |
-| SLVT share of cells | <= 25% | 2.8% (1,407 of 50,687) | met |
-| outline | die 1.6 x height, 54% at start | 179.7 x 113.9 um die, 53.9% at floorplan | see note |
-| signal layers | M1 to M7 | M2 to M7 used | met |
-| static IR drop per rail | <= 3% | 5.75% VDD, 5.81% VSS | **open** |
-| DRC | no rule beyond a stock block's | 159 markers of M6.W.2 | **open** |
-| LVS, routing, antennas | clean | clean | met |
+| core clock insertion, SS (project script) | <= 350 ps | 239.3 ps max, 223.7 ps mean | met |
+| core clock skew, SS (project script) | <= 80 ps | 49.5 ps | met |
+| SLVT share of cells (project script) | <= 25% | 4.7% (2,355 of 49,972) | met |
+| outline | die 1.6 x height, 54% at start | 181.008 x 113.130 um, 53.9% at floorplan | met |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, supply pins on M9 | met |
+| static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | met |
+| DRC | no rule beyond a stock block's | 0 markers | met |
+| LVS, routing | clean | clean, 0 router violations | met |
 | throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 (`FIGURE pair_cycles`) | met |
 | egress ready half the time | no lost or duplicate pair | 0 lost, 0 duplicate, stall duty 30.8% | met |
+| the two fixed one-cycle paths, no exception (project script) | slack >= 0 | key broadcast +446 ps, stall enables +82.6 ps at SS | met |
 | bench coverage | 90% lines and branches | 100% and 100% | met |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | met |
-| placed cells | about 50,000 (estimate) | 50,687 | met |
-
-Note on the outline: the layout of run `full1` had a core of exactly 1.6 but
-a die of 1.577. The floorplan now gives the die itself 1.6 (181.0 x 113.1 um
-at 53.9%); that layout is the one the open power-grid work is judged on.
+| placed cells | about 50,000 (estimate) | 49,972 | met |
+| power on the workload (estimate) | none | 62.4 mW, 46.7 mW of it in the macros | recorded |
 
 ## RTL freeze
 
@@ -62,6 +64,7 @@ ASAP7 platform under `$FLOW_HOME`. Builds go to `build/`.
 | `make bench` | the testbench's twelve runs on the RTL, through sign-off |
 | `make synth`, `make place`, `make gds` | the flow up to each stage |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
 registers, doc/integration.rst tells the chip's top level how to use the
