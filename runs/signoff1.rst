@@ -51,8 +51,9 @@ views                      LEF, SS and FF Liberty agree with the die
                            and the 357 ports
 =========================  ============================================
 
-The skew grew from 17.6 to 49.5 ps with the new grid (M7 straps take part of
-the clock trunk's layer). It stays inside 80 ps. What sign-off does not
+The skew grew from 17.6 to 49.5 ps with the new grid, whose cause we have
+not traced (the tree builder's settings did not change). It stays inside
+80 ps. What sign-off does not
 check here: the SRAMs' own timing and power, which rest on typical views and
 the specification's estimates, and the DRC deck's windows that the run did
 not draw (it checks a sample of the die).
