@@ -55,9 +55,9 @@ set of extraction rules, so the same SPEF serves both corners. Sign-off
 extracts again with its own settings, and on this layout its parasitics moved
 the port figures below by 5 ps or less.
 
-Both SDC files source the sign-off tool's SDC helper, which places the port
-budgets at the registers' mean clock arrival. They must be read where that
-helper is installed.
+Both SDC files source the sign-off tool's SDC procedures
+(``/opt/signoff/sdc.tcl``), which place the port budgets at the registers'
+mean clock arrival. They must be read where those procedures are installed.
 
 Outline and pins
 ----------------
