@@ -8,12 +8,9 @@ owner what the block needs from its surroundings. The ports and the ring
 protocol are described in *Pipal-TJA interface*, and the reasons behind the
 budgets in *Pipal-TJA specification*, section Timing budgets.
 
-Measured figures come from the routed layout of runs route9 and
-full1 (commit 35a851d), which is the layout in ``build/flow`` today. The
-floorplan has since been changed to give the die an aspect ratio of exactly
-1.6 (181.008 x 113.130 um), and the power grid is being reworked, so the
-outline and supply geometry below will change with the next layout. The LEF
-that ``make views`` writes is always the authority.
+Measured figures come from the signed-off layout of run signoff1 (commit
+a9c8388) and from the views written from it. The LEF that ``make views``
+writes is always the authority.
 
 Views
 -----
@@ -62,8 +59,9 @@ mean clock arrival. They must be read where those procedures are installed.
 Outline and pins
 ----------------
 
-The die is 179.712 x 113.940 um (DIEAREA of the final DEF), with its origin at
-the lower left corner. Every signal pin sits on the die edge.
+The die is 181.008 x 113.130 um (DIEAREA of the final DEF), 1.6 times as wide
+as it is tall, with its origin at the lower left corner. Every signal pin sits
+on the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +74,11 @@ the lower left corner. Every signal pin sits on the die edge.
    * - ``in_*`` (148)
      - west
      - M6
-     - y = 58.9 to 105.1 um
+     - y = 59.2 to 104.3 um
    * - ``out_*`` (147)
      - east
      - M6
-     - y = 30.2 to 101.3 um
+     - y = 29.5 to 100.4 um
    * - ``core_clk``
      - east
      - M6
@@ -89,7 +87,7 @@ the lower left corner. Every signal pin sits on the die edge.
        ``scan_mode`` (29)
      - north
      - M5
-     - x = 101.4 to 141.8 um
+     - x = 102.3 to 142.8 um
    * - ``scan_in``, ``scan_out`` (32)
      - north
      - M7
@@ -102,11 +100,11 @@ Power
 -----
 
 VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide, running
-from y = 2.151 to 111.789 um, with a VSS strap 1.0 um to the left of each VDD
+from y = 2.151 to 110.979 um, with a VSS strap 1.0 um to the left of each VDD
 strap. The pairs repeat every 10.8 um, so the left edges of the VSS straps
 are at x = 3.36 + 10.8 k um for k = 0 to 16, and those of the VDD straps at
-x = 5.96 + 10.8 k um for k = 0 to 15. Below them the block has its own M8, M5
-and M6 straps and M1 and M2 rails.
+x = 5.96 + 10.8 k um for k = 0 to 15. Below them the block has its own M8, M7,
+M6 and M5 straps and M1 and M2 rails.
 
 The chip's grid must join every M9 strap along its length, either from above
 through V9 or by continuing its own M9 straps onto them at the same pitch and
@@ -115,9 +113,9 @@ point of every strap held at the supply. Its limit is 3% on each rail, and the
 drop in the chip's grid above the block comes on top of that, so the chip
 must budget its own share separately.
 
-On the layout of run full1, sign-off measured 5.75% on VDD and 5.81% on VSS.
-This is over the limit and is an open sign-off item. The same run gave 62.4 mW
-on the workload, 46.6 mW of it in the SRAMs (an estimate, see below).
+On the layout of run signoff1, sign-off measured 1.31% on VDD and 0.73% on
+VSS, both at the lower pair buffer macro. The same run gave 62.4 mW on the
+workload, 46.7 mW of it in the SRAMs (an estimate, see below).
 
 Clocks
 ------
@@ -132,17 +130,18 @@ clock         frequency     uncertainty  insertion, SS         skew, SS   sinks
                             (setup,
                             hold)
 ============  ============  ===========  ====================  =========  ========
-``core_clk``  1.2 GHz       25, 10 ps    203.7 to 221.3 ps     17.6 ps    15,082
+``core_clk``  1.2 GHz       25, 10 ps    187.3 to 237.9 ps     50.5 ps    15,082
               (833.333 ps)
-``ring_clk``  250 MHz       120, 10 ps   122.5 to 124.8 ps     2.3 ps     392
+``ring_clk``  250 MHz       120, 10 ps   121.1 to 124.7 ps     3.6 ps     392
 ============  ============  ===========  ====================  =========  ========
 
 The insertion and skew were measured by the flow on the extracted layout of
-run route9 (``build/flow/reports/final_timing.txt``), late at SS, from the
+run signoff1 (``build/flow/reports/final_timing.txt``), late at SS, from the
 clock pin to every register and SRAM clock pin. The timing models carry the
 clock-tree latency of each corner (``core_clk`` 170 to 200 ps at SS and 115 to
-136 ps at FF, early to late, for a 20 ps clock slew), and the chip's clock
-tree must be balanced against those figures.
+136 ps at FF, early to late, for a 20 ps clock slew, as read from the views
+of run route9's layout; the signoff1 views were not read for it), and the
+chip's clock tree must be balanced against the figures of the views it uses.
 
 Port budgets
 ------------
@@ -205,21 +204,11 @@ after the 120 ps uncertainty. The 1.8 ns outside an output must cover the
 wire and the next copy's 0.48 ns input path, so the wire between two copies,
 together with any ``ring_clk`` skew between them, may take up to 1.3 ns.
 
-The models give these figures at a 20 ps slew and a 4 fF load (measured on the
-views of run route9's layout, in ps).
-
-====================  ============================  =======  =======
-pin                   figure                        SS       FF
-====================  ============================  =======  =======
-``out_tdata[0]``      clock to output, late         369.6    211.2
-``out_tvalid``        clock to output, late         373.0    213.5
-``in_tready``         clock to output, late         393.6    227.1
-``ring_out_valid``    clock to output, late         270.6    142.8
-``in_tdata[0]``       setup                         23.2     -25.4
-``in_tdata[0]``       hold                          86.2     85.4
-``out_tready``        setup                         157.6    44.8
-``ring_in_valid``     setup                         113.3    39.0
-====================  ============================  =======  =======
+The models hold every arc. On the views of run signoff1, the views check
+found the egress output nearest between the corners to be ``out_tdata[94]``,
+with 347.3 ps of clock to output at SS and 204.3 ps at FF, and minimum
+periods of 798.9 ps (SS) and 453.4 ps (FF) on ``core_clk`` and 916.6 ps and
+508.9 ps on ``ring_clk``.
 
 Resets
 ------
@@ -249,7 +238,7 @@ shift      1            1              both at 200 MHz
 The chip must hold both pins at 0 in normal operation. The block has 16
 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 run on
 ``core_clk`` and hold 1,004 or 1,005 flops each, and chain 15 runs on
-``ring_clk`` with 392 flops (15,466 flops in all on run route9's layout). Every
+``ring_clk`` with 392 flops (15,466 flops in all on run signoff1's layout). Every
 stage inverts, so a chain of odd length returns the shifted pattern inverted.
 The flow writes the order of every chain into its scan report
 (``build/flow/reports/scan_chains.txt``). In ``scan_mode`` the synchronised
