@@ -14,7 +14,7 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .PHONY: floorplan pdn place cts route finish gds layout-picture check-floorplan views check-views \
-  check-views-fail FORCE
+  check-views-fail check-floorplan-fail FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -195,3 +195,17 @@ check-floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb
 	exit $$status
 
 FORCE:
+
+# Floorplan check on a bad input: one ingress pin moved off the west edge
+check-floorplan-fail: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/check_fail
+	@awk '/^    - in_tdata\[5\] / { moving = 1 } moving && /PLACED/ { sub(/\( [0-9]+ /, "( 180970 "); moving = 0 } { print }' \
+	  $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/check_fail/pin_moved.def
+	@if $(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/check_fail/pin_moved.def laypnr -threads $(FLOW_THREADS) -no_splash -exit \
+	     scripts/check_floorplan.tcl > $(FLOW_DIR)/check_fail/check.log 2>&1; then \
+	  echo "FAIL check-floorplan-fail: the check passed a DEF with in_tdata[5] off the west edge"; exit 1; \
+	elif grep -E "^FAIL +pins west" $(FLOW_DIR)/check_fail/check.log; then \
+	  echo "PASS check-floorplan-fail: the moved pin was caught"; \
+	else \
+	  echo "FAIL check-floorplan-fail: the check failed without naming the west pins, log $(FLOW_DIR)/check_fail/check.log"; exit 1; \
+	fi
