@@ -1,0 +1,34 @@
+The project's own checks and their failing inputs
+=================================================
+
+Each check that the project writes was run once on a bad input and seen to
+fail. The make targets repeat those runs on the current layout.
+
+=====================  ==========================================  ============================================================
+check                  bad input                                   what it printed
+=====================  ==========================================  ============================================================
+floorplan              ``in_tdata[5]`` moved off the west edge     ``FAIL pins west ... 1 misplaced {in_tdata[5] (inside M6)}``
+                       (``make check-floorplan-fail``)
+placement gates        constraints without the egress output       ``place: 146 endpoints without a constraint, first
+                       delays                                      out_tdata[0]``
+scan shift             SI of the middle stage of chain 3 tied two  ``FAIL chain 3 core_clk ... 514 of 1008 bits wrong``
+                       stages back (``make check-scripts-fail``)
+reset state            core reset pin cut from its synchroniser    ``FAIL netlist in_tready 1436 of 1436 samples unknown``
+                       in a netlist copy
+clock figures          the placed database, without a clock tree   ``FAIL clock tree none ... drives 1170 sinks directly``
+fixed paths            a multicycle and a max delay on the two     ``FAIL key broadcast exceptions ... captured at 1666.666 ps``
+                       paths                                       and ``FAIL stall enables exceptions ... set_max_delay``
+views                  an abstract without ``out_tlast``           ``FAIL LEF pins 1 missing (out_tlast)``
+                       (``make check-views-fail``)
+=====================  ==========================================  ============================================================
+
+The scan-shift, reset-state, clock and path demonstrations are repeated by
+``make check-scripts-fail``. The placement gate's demonstration was run by
+hand with a copy of constraints/func.sdc without the two egress
+``set_output_delay`` lines, given to the flow as ``FLOW_SDC``.
+
+On the bench side, the macro models drive X on a read without enable, and
+the testbench's model self-test and beat checker were seen to catch
+deliberately broken copies of the model. The short core reset case of
+``test=core_reset`` fails on a copy of the RTL without the core's reset-flag
+stretch, where the earlier bench passed.
