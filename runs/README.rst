@@ -15,6 +15,7 @@ route9              35a851d   GDS               +37.1     0       +5.8     0    
 full1               35a851d   whole sign-off    +37.1     0       +5.8     0          159     9,072
 pdn2                trial     sign-off groups   +41.2     0       +4.5     0          0       9,001
 signoff1            a9c8388   whole sign-off    +41.2     0       +4.5     0          0       9,001
+make_signoff1       c1caa17   make signoff      +41.2     0       +4.5     0          0       9,001
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the

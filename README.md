@@ -15,7 +15,9 @@ core runs at 1.2 GHz on `core_clk`, and a daisy-chained register ring on
 The block is signed off: the whole run of the `signoff` command on the
 layout of commit a9c8388 (run `signoff1`) ended in SIGNOFF PASS, in both
 modes at SS, TT and FF, and the project's own checks passed on the same
-layout.
+layout. `make signoff` from a clean checkout of commit c1caa17 (run
+`make_signoff1`) rebuilt the same final DEF and passed again, record
+included.
 
 ## Targets and results
 
