@@ -69,7 +69,7 @@ Findings of the first review
        and the beat transfers during reset.
      - The domain's reset is ORed into every clock-gate enable.
      - ``test=core_reset``; the four-state simulation after reset
-     - passes on RTL; the netlist check fails on scan_out, see below
+     - passes (RTL and routed netlist, after fix D4 below)
    * - R7
      - serious
      - A ring without flow control loses bytes of a frame at a node in reset,
@@ -255,8 +255,9 @@ last column says.
        those outputs are unknown after reset, where the RTL ties them low.
      - Each ``scan_out`` is driven by an AND of the chain's end and
        ``scan_mode``.
-     - the reset-state check on the routed netlist
-     - fix in progress
+     - the reset-state check on the routed netlist (run signoff1: 0 unknown
+       samples)
+     - passes
    * - D5
      - medium
      - The stall also reaches 158 register D pins (the filter read and the

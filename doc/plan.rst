@@ -578,9 +578,12 @@ own grid above the block takes its share of the drop separately.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the southeast corner. A trunk on M6 and M7 with
-non-default width and spacing runs to the centre of the register mass, and a
-balanced tree fans out from there, macros included. Insertion delay is at most
+``core_clk`` enters at the southeast corner. A trunk runs from there to the
+centre of the register mass, and a balanced tree fans out from there, macros
+included. The trunk and root nets get double spacing as a non-default rule;
+the kit's width tables allow no double width on M2 to M7 (only one or five
+times the least width), so the trunk keeps the least width, and the router
+chooses its layers. Insertion delay is at most
 350 ps and skew at most 80 ps at SS, measured by the project's own script over
 every register and macro clock pin. The path from the pin to the far key banks
 is about 240 um, which estimates to about 305 ps with SLVT clock buffers and

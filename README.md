@@ -48,6 +48,26 @@ or power is an estimate.
 | placed cells | about 50,000 (estimate) | 49,972 | met |
 | power on the workload (estimate) | none | 62.4 mW, 46.7 mW of it in the macros | recorded |
 
+## Known limits of the sign-off
+
+These pass, but rest on less than a full check:
+
+- The SRAMs have typical views only, so their timing carries a 10% derate
+  and their power is the specification's 3 and 4 mW plus their Liberty, and
+  every IR and SRAM timing figure is an estimate.
+- The DRC deck checks a sample of the die (46 of 228 windows a run). Four
+  draws on the final grid found nothing.
+- Hold at FF has 4.5 ps of margin.
+- One mutant of the first draw survives (the second-bit logic of a group of
+  stamp cur + 1 in the merge). It can change no output, because such a group
+  is never first while stamp cur has pairs; this was argued and probed in
+  simulation, not proved.
+- The core stretches its reset flag for 31 core cycles so that the ring sees
+  a short core reset. That holds for ring periods up to about 8 ns, which was
+  not simulated at other ring periods.
+- The clock skew rose from 17.6 to 49.5 ps when the power grid gained its M7
+  straps; the cause was not traced.
+
 ## RTL freeze
 
 The RTL is frozen at commit f60eb31 with `GRID_ROWS` = 9. The die outline
