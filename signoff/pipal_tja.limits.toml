@@ -74,3 +74,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pair_cycles"
 max = 1056
+
+# Outline fixed at RTL freeze: die 181.008 x 113.130 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20477.5
