@@ -76,4 +76,4 @@ check-scripts-fail:
 
 .PHONY: fixed-paths-exceptions
 fixed-paths-exceptions:
-	$(call check_layout,fixed_paths,$(CHECKS_DIR)/fixed_paths_exceptions,$(CHECK_DB),tb/checks/fixed_paths_exceptions.sdc)
+	$(call check_layout,fixed_paths,$(CHECKS_DIR)/fixed_paths_exceptions,$(CHECK_DB),tests/cases/fixed_paths_exceptions.sdc)

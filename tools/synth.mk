@@ -3,7 +3,8 @@
 # The including Makefile keeps its own default goal.
 synth_mk_default_goal := $(.DEFAULT_GOAL)
 
-GRID_ROWS ?= 9
+# Empty: the top module's own GRID_ROWS, the frozen size
+GRID_ROWS ?=
 SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -63,7 +64,7 @@ $(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	rm -rf $@ $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top pipal_tja $(addprefix --lib ,$(EQUIV_LIBERTY)) -G GRID_ROWS=$(GRID_ROWS) \
+	gatesyn ref --top pipal_tja $(addprefix --lib ,$(EQUIV_LIBERTY)) $(if $(GRID_ROWS),-G GRID_ROWS=$(GRID_ROWS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	perl -0777 -pe 's/(module\s+pipal_tja\s*\([^;]*?)\s*,\s*scan_out\s*\)/$$1)/ or die "scan_out is not the last port\n"; \

@@ -5,7 +5,7 @@ proc setting {name default} {
     return $default
 }
 
-set grid_rows [setting GRID_ROWS 8]
+set grid_rows [setting GRID_ROWS ""]
 set out_dir [setting SYNTH_DIR build/synth]
 set_thread_count [setting SYNTH_THREADS 8]
 
@@ -23,7 +23,13 @@ read_liberty [list $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_128x64.lib]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # Design
-read_rtl -top pipal_tja -parameter GRID_ROWS=$grid_rows $argv
+# GRID_ROWS is given only for a trial size. Unset, the top module keeps its own value, the
+# frozen size.
+if {$grid_rows eq ""} {
+    read_rtl -top pipal_tja $argv
+} else {
+    read_rtl -top pipal_tja -parameter GRID_ROWS=$grid_rows $argv
+}
 
 # Registers
 # Equal registers must not be merged, because the almost-full flag has three regional copies.
