@@ -33,13 +33,50 @@ proc captures_crossing {inst clock} {
   return 0
 }
 
+# Clock gate in front of a flop, or an empty name for a free one
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# One half of a strip, in y
+# The flops behind one clock gate stay together, and the groups follow
+# their mean height. A hop between two gates' branches shares only the
+# trunk above them, so derates and skew take the hold margin of a plain
+# QN to SI wire. Inside a group the hop shares the gate's own branch.
+proc order_half {flops decreasing} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set places {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 2]
+    }
+    lappend places [list $gate [expr {double($sum) / [llength $members]}]]
+  }
+  set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set ordered {}
+  foreach place [lsort -real $direction -index 1 $places] {
+    lappend ordered {*}[lsort -integer $direction -index 2 [dict get $groups [lindex $place 0]]]
+  }
+  return $ordered
+}
+
 # West half of the strip top to bottom, east half bottom to top, so that
 # both ends of a chain lie near the north edge.
 proc order_chain {flops} {
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $by_x $half end]]
+  set down [order_half [lrange $by_x 0 [expr {$half - 1}]] 1]
+  set up [order_half [lrange $by_x $half end] 0]
   return [concat $down $up]
 }
 
@@ -57,7 +94,7 @@ foreach clock {core_clk ring_clk} {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict lappend flops $clock [list $inst {*}[centre $inst]]
+      dict lappend flops $clock [list $inst {*}[centre $inst] [clock_gate $inst]]
       incr assigned
     }
   }

@@ -106,14 +106,20 @@ lappend fast_liberty_files {*}$macro_libs
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_max_skew 40
+
+# At a skew bound of 40 ps the tree builder sometimes skips its balancing
+# pass and leaves the gated branches 30 ps behind the free ones, and the
+# macro pins 18 ps ahead. At 20 ps it balanced the tree on every placement
+# we tried.
+set clock_max_skew 20
 set insertion_limit 350
 set skew_limit 80
 set slvt_limit 0.25
 
-# Hold is repaired to 10 ps at both corners, because the extracted wires
-# take about 4 ps of it at FF.
-set hold_margin 10
+# Hold is repaired to 16 ps at both corners. The extracted wires take up to
+# 2 ps of it at FF, and the block should hand over at least 10 ps, since
+# the chip's flat timing reads hold inside a block a few ps worse.
+set hold_margin 16
 
 # Routing
 set routing_adjustment 0.25
