@@ -50,13 +50,13 @@
     "plusargs": [
       "+test=workload",
       "+test=egress_half",
-      "+test=operators",
-      "+test=filter",
-      "+test=partial",
-      "+test=late_outer",
+      "+test=operators,filter",
+      "+test=partial,late_outer",
       "+test=burst",
       "+test=two_row",
+      "+test=merge_next",
       "+test=core_reset",
+      "+test=core_reset +ring_period_ns=12",
       "+test=ring_reset",
       "+test=job_end",
       "+test=random"

@@ -53,7 +53,7 @@ Findings of the first review
        under the new OID base at an outer block change.
      - Shadows load from the outer bank of the next pass's block pair, once
        that block is complete.
-     - ``test=late_outer``
+     - ``test=partial,late_outer``
      - passes
    * - R5
      - serious
@@ -61,7 +61,7 @@ Findings of the first review
        44-key inner block gives a pass shorter than the shadow load.
      - Valid bits on outer and shadow keys; a pass ends only when it has
        drained and the next shadow load is complete.
-     - ``test=partial``
+     - ``test=partial,late_outer``
      - passes
    * - R6
      - serious
@@ -153,7 +153,7 @@ Cases of the second review
        ``out_tlast`` is lost; a job without pairs sends nothing.
      - The newest full word is held until another pair arrives or the job
        ends; a job without pairs sends one beat with ``out_tkeep = 0``.
-     - ``test=job_end``, ``test=partial``
+     - ``test=job_end``, ``test=partial,late_outer``
      - passes
    * - S4
      - high
@@ -167,7 +167,7 @@ Cases of the second review
      - Beats left over from an empty or aborted job enter the next job.
      - The DMA sends nothing for an empty relation and is reset with the core;
        ``in_tready`` stays low outside a job.
-     - ``test=partial`` (empty relation), ``test=core_reset``
+     - ``test=partial,late_outer`` (empty relation), ``test=core_reset``
      - passes
 
 Parts no reviewer reached
@@ -244,9 +244,13 @@ last column says.
      - A core reset of four core cycles is shorter than one ring cycle, so
        the ring can miss it.
      - The core stretches its reset flag by 31 core cycles before it
-       crosses, which holds for ring periods up to about 8 ns.
+       crosses. That holds for ring periods up to 13.7 ns, and the ring
+       period is limited to 12 ns (*Pipal-TJA interface*, section Resets).
      - ``test=core_reset`` (four-cycle resets at eight phases against
-       ``ring_clk``; it fails on a copy of the RTL without the stretch)
+       ``ring_clk``; it fails on a copy of the RTL without the stretch),
+       ``test=core_reset,ring_period_ns=12`` (the same at the longest
+       allowed ring period; a scratch run at 20 ns read ``PAIR_COUNT`` 0
+       after the first short reset)
      - passes
    * - D4
      - serious
@@ -278,3 +282,20 @@ last column says.
        its neighbours, and the straps from M6 up run on over the macros.
      - sign-off ``ir`` and ``drc`` (run pdn2: 1.31% and 0.73%, no marker)
      - passes
+   * - D7
+     - low
+     - One mutant survives every run. It inverts an input of the second-bit
+       logic of row 4's ``cur + 1`` group in the merge
+       (``group_bits[g] & seen_one``). That logic is read only when a
+       ``cur + 1`` group is the first pending group, and this never
+       happens while every stamp below the stamp counter has entries, so
+       the mutant changes no output.
+     - None in the RTL. The bench checks bind the assertion
+       ``next_group_never_first`` into every ``tja_merge``, and it stops
+       the run if a ``cur + 1`` group is ever first.
+     - the bench checks over all runs (``make bench-checks``; a copy of
+       the RTL whose stamp counter also steps on keys without a match
+       fires it, ``make bench-checks-fail``); ``test=merge_next`` holds
+       row 4's ``cur + 1`` group in the mutant's state for 1,439 cycles,
+       none of them first
+     - passes; the mutant still survives

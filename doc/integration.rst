@@ -216,8 +216,14 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each
 acts on its own domain alone. Each is synchronised by two flops in its domain,
 so the domain's clock must run while the pin is low, and the pin must stay low
-for at least four cycles of that clock (3.3 ns for the core, 16 ns for the
-ring).
+for at least four cycles of that clock (3.3 ns for the core, and 16 ns for the
+ring at 250 MHz).
+
+``ring_clk`` may run slower than 250 MHz, but its period must never exceed
+12 ns, also while the chip slows or divides it. At a longer period the ring
+can miss a core reset of a few core cycles and clear its counter copies.
+*Pipal-TJA interface*, section Resets, derives the limit. With a 12 ns ring
+clock a ring reset lasts at least 48 ns.
 
 The DMA that feeds ``in_*`` must be reset together with the core, and it must
 not send the rest of a job that a core reset has cut. The configuration

@@ -230,6 +230,21 @@ sees the pin low, so registers take the reset at the third edge, and releases
 it in the same way after the pin rises. The clock must run throughout, and the
 pin must stay low for at least four cycles of that clock.
 
+The ``ring_clk`` period must be 12 ns or less (83.3 MHz or more), or the ring
+can miss a short core reset. The core keeps its reset flag high for 31 core
+cycles after its reset ends. A four-cycle pulse on ``core_rst_n`` is seen low
+on at least three ``core_clk`` edges, even when both of its ends fall in the
+aperture of the synchroniser's first flop, so the flag lasts at least 34 core
+cycles, 28.3 ns. The ring takes the cleared snapshot toggle without copying
+the counters only while it sees the flag, so it must still sample the flag one
+``ring_clk`` edge after the toggle has passed its synchroniser. That edge
+comes at most two ring periods after the toggle arrives, and the toggle may
+arrive up to one core period (833 ps, the budget of a crossing) after the
+flag. With about 50 ps for the apertures of the two capture flops, the flag
+must outlast two ring periods by 0.9 ns, which holds up to a period of
+13.7 ns. The 12 ns rule keeps 1.7 ns of margin. Beyond the limit a short core
+reset can leave ``PAIR_COUNT`` and the other counter copies at 0.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -247,8 +262,8 @@ DMA                          must be reset with the core and must not send the r
 ring                         keeps running; ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1,
                              ``BUSY`` and ``DONE`` read 0, counter copies keep their values;
                              after a reset of a few core cycles ``CORE_IN_RESET`` is 1 for
-                             only about 7 ``ring_clk`` cycles, so only ``CORE_RESET_SEEN``
-                             is sure to be seen
+                             only about 29 ns (7 ``ring_clk`` cycles at 250 MHz), so only
+                             ``CORE_RESET_SEEN`` is sure to be seen
 pending ``START``            dropped, never started; ``START_PENDING`` clears
 first cycle after reset      ``in_tvalid`` high is not taken (no job runs); a ``START``
                              written after the reset runs a normal job

@@ -452,8 +452,9 @@ Status and counters
 ``BUSY``, ``DONE``, ``STREAM_ERROR`` and the core's reset state cross into the
 ring domain one bit each through ``tja_sync``. A core reset can be as short as
 four core cycles, less than one ring cycle, so the core stretches its reset
-flag by 31 core cycles before it crosses. This holds for ring periods up to
-about 8 ns. The counters ``PAIR_COUNT``,
+flag by 31 core cycles before it crosses. The stretch covers ring periods up
+to 13.7 ns, and the interface allows 12 ns at most (*Pipal-TJA interface*,
+section Resets). The counters ``PAIR_COUNT``,
 ``CYCLE_COUNT`` and ``STALL_COUNT`` run in the core domain while a job runs
 and are held when it ends. At the end of a job the core toggles a snapshot
 flag, and the ring copies the counters when it sees the synchronised toggle

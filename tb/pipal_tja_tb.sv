@@ -55,10 +55,14 @@ module pipal_tja_tb;
     end
   end
 
-  // ring_clk at 4 ns, started 0.3 ns late so that the first edges of the two clocks stay apart
+  // ring_clk at 4 ns unless +ring_period_ns says otherwise, started 0.3 ns
+  // late so that the first edges of the two clocks stay apart
   initial begin
+    real ring_period_ns;
+    ring_period_ns = 4.0;
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     #0.3;
-    forever #2.0 bus.ring_clk = ~bus.ring_clk;
+    forever #(ring_period_ns / 2.0) bus.ring_clk = ~bus.ring_clk;
   end
 
   initial begin

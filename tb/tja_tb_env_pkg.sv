@@ -908,6 +908,25 @@ package tja_tb_env_pkg;
       out_ready_percent = 100;
     endtask
 
+    // Row 4's cur + 1 group behind a half-rate egress, then behind a held
+    // egress that fills the FIFOs
+    task run_merge_next();
+      bit [31:0] cycles, stalls;
+      int index;
+      out_ready_percent = 50;
+      run_plain(merge_next_job(rng_keys, cells, 2 * BLOCK_KEYS));
+
+      start_job(merge_next_job(rng_keys, cells, 2 * BLOCK_KEYS), plain_shape(), index);
+      out_force_low = 1'b1;
+      repeat (1500) @(negedge bus.core_clk);
+      out_force_low = 1'b0;
+      out_ready_percent = 70;
+      finish_job(index, cycles, stalls);
+      if (stalls == 0)
+        fail("the held egress never stalled the grid");
+      out_ready_percent = 100;
+    endtask
+
     // Short core resets
     // Without the stretch of the core's reset flag, a four-cycle reset would
     // slip between two ring_clk edges whenever it falls inside a window of
@@ -994,7 +1013,7 @@ package tja_tb_env_pkg;
     endtask
 
     task run_short_core_reset(int placement, inout int last_pairs);
-      tja_model held_job = equal_keys_job(rng_keys, cells, 64, 4 * BLOCK_KEYS, 32);
+      tja_model held_job = equal_keys_job(rng_keys, cells, 64, 8 * BLOCK_KEYS, 32);
       tja_model next_job = equal_keys_job(rng_keys, cells, 40 + 20 * placement, 120, 6);
       dma_shape_t slow = plain_shape();
       realtime earliest = placement * ring_period / SHORT_RESET_PLACEMENTS;
@@ -1004,11 +1023,11 @@ package tja_tb_env_pkg;
       longint taken;
       int index;
       int waited = 0;
+      int blocked = 0;
 
-      // Egress held, a START pending behind the job
+      // A START pending behind the job
       slow.gap_percent = 70;
       slow.gap_max = 4;
-      out_force_low = 1'b1;
       start_job(held_job, slow, index);
       wait_start_taken();
       ring_write(REG_CTRL, 32'h1);
@@ -1017,10 +1036,22 @@ package tja_tb_env_pkg;
 
       // Reset at the placement's phase with both outputs high. The slow DMA
       // leaves the ingress waiting for beats, so in_tready is high most of
-      // the time while the held job runs.
+      // the time while the held job runs. A held egress soon stalls the grid,
+      // and the ingress then waits for a bank that is never freed, so we hold
+      // the egress only from here, after the ring frames (about 600 core
+      // cycles at a 12 ns ring period), and let it go for 100 cycles whenever
+      // in_tready has been low for 50.
+      out_force_low = 1'b1;
       @(negedge bus.core_clk);
       phase = ring_phase();
       while (!(bus.out_tvalid === 1'b1 && bus.in_tready === 1'b1 && phase >= earliest && phase < latest)) begin
+        blocked = bus.in_tready === 1'b1 ? 0 : blocked + 1;
+        if (blocked == 50) begin
+          out_force_low = 1'b0;
+          repeat (100) @(negedge bus.core_clk);
+          out_force_low = 1'b1;
+          blocked = 0;
+        end
         @(negedge bus.core_clk);
         phase = ring_phase();
         if (++waited > 5000)
@@ -1309,7 +1340,41 @@ package tja_tb_env_pkg;
       end
     endfunction
 
+    function void split_names(string text, ref string names[$]);
+      int start = 0;
+      for (int index = 0; index <= text.len(); index++)
+        if (index == text.len() || text[index] == ",") begin
+          names.push_back(index > start ? text.substr(start, index - 1) : "");
+          start = index + 1;
+        end
+    endfunction
+
+    task run_test(string name);
+      out_ready_percent = 100;
+      out_force_low = 1'b0;
+      stop_on_mismatch = 1'b1;
+      ring_ready_percent = 100;
+      ring_gap_percent = 0;
+      case (name)
+        "workload":    run_workload(1'b0);
+        "egress_half": run_workload(1'b1);
+        "operators":   run_operators();
+        "filter":      run_filter();
+        "partial":     run_partial();
+        "late_outer":  run_late_outer();
+        "burst":       run_burst();
+        "two_row":     run_two_row();
+        "merge_next":  run_merge_next();
+        "core_reset":  run_core_reset();
+        "ring_reset":  run_ring_reset();
+        "job_end":     run_job_end();
+        "random":      run_random();
+        default:       fail($sformatf("unknown test '%s'", name));
+      endcase
+    endtask
+
     task run();
+      string tests[$];
       int model_errors;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -1336,21 +1401,10 @@ package tja_tb_env_pkg;
       power_up();
       read_id();
 
-      case (test_name)
-        "workload":    run_workload(1'b0);
-        "egress_half": run_workload(1'b1);
-        "operators":   run_operators();
-        "filter":      run_filter();
-        "partial":     run_partial();
-        "late_outer":  run_late_outer();
-        "burst":       run_burst();
-        "two_row":     run_two_row();
-        "core_reset":  run_core_reset();
-        "ring_reset":  run_ring_reset();
-        "job_end":     run_job_end();
-        "random":      run_random();
-        default:       fail($sformatf("unknown test '%s'", test_name));
-      endcase
+      // A run may chain tests, as in +test=operators,filter
+      split_names(test_name, tests);
+      foreach (tests[index])
+        run_test(tests[index]);
 
       expect_idle(200);
       check_status(DONE, JOB_STATE, "at the end of the run");

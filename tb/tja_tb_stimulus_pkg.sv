@@ -372,6 +372,35 @@ package tja_tb_stimulus_pkg;
     return job;
   endfunction
 
+  // Row 4 takes two-bit vectors on either side of column 3 (columns 1 and 3,
+  // 0 and 4, 2 and 5) and a single bit at column 7 that row 0 shares, and
+  // row 8 has a single pair of its own. Behind a slow egress the heads then
+  // hold these vectors as the cur + 1 group of row 4, behind cur in another
+  // row or in row 4 itself.
+  function automatic tja_model merge_next_job(tja_tb_random rng, int cells, int inner_length);
+    int rows = cells / 8;
+    tja_model job = new(cells);
+    bit [31:0] cell_value[] = new[cells];
+    job.config_value = full_range(OP_EQ, 0, 32'h0007_0000, 32'h0008_0000);
+    for (int cell_index = 0; cell_index < cells; cell_index++)
+      cell_value[cell_index] = 32'h6000_0000 + cell_index;
+    cell_value[32 + 1] = 32'h5300_0001;
+    cell_value[32 + 3] = 32'h5300_0001;
+    cell_value[32 + 0] = 32'h5300_0002;
+    cell_value[32 + 4] = 32'h5300_0002;
+    cell_value[32 + 2] = 32'h5300_0003;
+    cell_value[32 + 5] = 32'h5300_0003;
+    cell_value[0] = 32'h5300_0004;
+    cell_value[32 + 7] = 32'h5300_0004;
+    cell_value[8 * (rows - 1) + 2] = 32'h5300_0005;
+    for (int position = 0; position < 2 * cells; position++)
+      job.outer_keys.push_back(cell_value[position % cells]);
+    for (int position = 0; position < inner_length; position++)
+      job.inner_keys.push_back(rng.chance(10) ? 32'h7000_0000 + position : 32'h5300_0001 + rng.below(5));
+    job.compute();
+    return job;
+  endfunction
+
   // Random operator, signedness, filter, bases and lengths. The inner
   // relation is cut short until the job has at most pair_limit pairs.
   function automatic tja_model random_job(tja_tb_random rng, int cells, int pair_limit);
