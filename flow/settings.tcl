@@ -120,6 +120,7 @@ set slvt_limit 0.25
 # 2 ps of it at FF, and the block should hand over at least 10 ps, since
 # the chip's flat timing reads hold inside a block a few ps worse.
 set hold_margin 16
+set hold_handover 10
 
 # Routing
 set routing_adjustment 0.25

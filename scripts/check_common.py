@@ -89,6 +89,24 @@ def write_cell_models(masters, path):
     return outputs
 
 
+def cell_outputs(masters):
+    """Output pins of every standard cell in masters, from the kit models."""
+    modules, _ = read_kit_models()
+    outputs = {}
+    missing = []
+    for master in masters:
+        if not FLAVOUR.search(master) or PHYSICAL.match(master):
+            continue
+        text = modules.get(FLAVOUR.sub("_ASAP7_75t_R", master))
+        if text is None:
+            missing.append(master)
+            continue
+        outputs[master] = set(re.findall(r"^\s*output\s+(\w+)", text, re.M))
+    if missing:
+        raise CheckError("no kit model for %s" % ", ".join(sorted(missing)))
+    return outputs
+
+
 # Netlist reading
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 COMMENT = re.compile(r"/\*.*?\*/|^\s*//.*?$", re.S | re.M)
@@ -256,6 +274,51 @@ class Netlist:
         if count != 1:
             raise CheckError("pin %s of %s not found" % (pin, instance_name))
         return self.text[:instance.start] + changed + self.text[instance.end:]
+
+
+# Scan report of the stitching step
+class ScanReport:
+    def __init__(self, scan_flops, table, chains):
+        self.scan_flops = scan_flops
+        self.table = table
+        self.chains = chains
+
+
+def read_scan_report(path):
+    """Reads the flow's scan report. The table gives (clock, length, first, last) and the
+    listings (clock, members) of each chain, both by chain number."""
+    with open(path) as report:
+        lines = report.read().splitlines()
+    header = re.match(r"(\d+) chains, (\d+) scan flops", lines[0] if lines else "")
+    if not header:
+        raise CheckError("%s: unread first line" % path)
+    table = {}
+    chains = {}
+    current = None
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip() or re.match(r"^chain\s+clock\s+length", line):
+            continue
+        row = re.match(r"^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)$", line)
+        title = re.match(r"^chain (\d+) \((\S+)\): scan_in\[(\d+)\] to scan_out\[(\d+)\]", line)
+        member = re.match(r"^\s+(\d+) (\S+)$", line)
+        if title:
+            current = int(title.group(1))
+            if int(title.group(3)) != current or int(title.group(4)) != current or current in chains:
+                raise CheckError("%s:%d: chain %d listed twice or with other port numbers" % (path, number, current))
+            chains[current] = (title.group(2), [])
+        elif row and current is None:
+            table[int(row.group(1))] = (row.group(2), int(row.group(3)), row.group(4), row.group(5))
+        elif member and current is not None:
+            members = chains[current][1]
+            if int(member.group(1)) != len(members):
+                raise CheckError("%s:%d: stage %s out of order" % (path, number, member.group(1)))
+            members.append(member.group(2))
+        else:
+            raise CheckError("%s:%d: unread line" % (path, number))
+    if int(header.group(1)) != len(chains) or sorted(table) != sorted(chains):
+        raise CheckError("%s: %s chains named, %d in the table, %d listed" %
+                         (path, header.group(1), len(table), len(chains)))
+    return ScanReport(int(header.group(2)), table, chains)
 
 
 # Simulator runs

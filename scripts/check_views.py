@@ -2,11 +2,13 @@
 """Checks the hand-off views against the routed design."""
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import sys
 
-from check_common import CheckError, Results
+from check_common import CheckError, Results, read_scan_report
 
 TOP = "pipal_tja"
 
@@ -21,6 +23,16 @@ SUPPLY_LAYER = "M9"
 OUTPUT_PINS = ["out_tdata[0]", "out_tvalid", "out_tlast", "in_tready", "ring_out_valid", "ring_in_ready"]
 CLOCKS = ["core_clk", "ring_clk"]
 INPUT_PINS = ["in_tdata[0]", "in_tvalid", "out_tready", "ring_in_valid", "ring_out_ready", "core_rst_n"]
+
+VIEWS = ["pipal_tja.gds", "pipal_tja.lef", "pipal_tja_ss.lib", "pipal_tja_ff.lib", "pipal_tja.v", "pipal_tja.spef",
+         "pipal_tja_func.sdc", "pipal_tja_shift.sdc", "pipal_tja_scan.json"]
+MANIFEST = "MANIFEST.txt"
+MANIFEST_COLUMNS = ["file", "bytes", "sha256", "corner", "parasitics", "mode"]
+CORNERS = {"SS", "FF", "all", "none"}
+
+SCAN_CHAINS = 16
+SCAN_FLOP = re.compile(r"^\s*(SDFH\w*_ASAP7_75t_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+REGISTER_COLUMNS = ["position", "instance", "cell", "buffers", "inverters", "load", "unload"]
 
 
 # Netlist ports
@@ -287,6 +299,234 @@ def check_pins(results, label, ports, pins, direction_of):
     results.item(not problems, label, "; ".join(problems) if problems else "%d pins, directions as the netlist" % len(ports))
 
 
+# Scan description
+def read_scan_flops(path):
+    """Scan flops of the netlist by instance name, with their cells."""
+    with open(path) as source:
+        text = source.read()
+    return {name.lstrip("\\"): cell for cell, name in SCAN_FLOP.findall(text)}
+
+
+def case_values(path):
+    values = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?([\w\[\]]+)\}?\s*\]", line)
+            if match:
+                values[match.group(2)] = int(match.group(1))
+    return values
+
+
+def polarity(inversions):
+    return "inverted" if inversions % 2 else "same"
+
+
+def arc_clocks(model, pin):
+    group = model.pins.get(pin)
+    if group is None:
+        return set()
+    return {timing.attributes.get("related_pin") for timing in group.find("timing")
+            if timing.attributes.get("timing_type") in ("setup_rising", "hold_rising")}
+
+
+def chain_problems(chain, report, models):
+    """Disagreements of one chain with the scan report, with the timing models and with itself."""
+    index = chain.get("chain")
+    rows = chain.get("registers", [])
+    names = [row[1] for row in rows]
+    problems = []
+    if index not in report.chains:
+        return ["not in the scan report"]
+    clock, members = report.chains[index]
+    _, table_length, first, last = report.table[index]
+    if chain.get("clock") != clock:
+        problems.append("clock %s, report %s" % (chain.get("clock"), clock))
+    if not chain.get("length") == len(rows) == len(members) == table_length:
+        problems.append("length %s, %d registers listed, report %d" % (chain.get("length"), len(rows), table_length))
+    if not names or (names[0], names[-1]) != (first, last):
+        problems.append("ends %s, report %s to %s" % ("%s to %s" % (names[0], names[-1]) if names else "none", first, last))
+    if names != members:
+        stage = next((number for number, pair in enumerate(zip(names, members)) if pair[0] != pair[1]),
+                     min(len(names), len(members)))
+        problems.append("order differs from the report at stage %d" % stage)
+    if [row[0] for row in rows] != list(range(len(rows))):
+        problems.append("positions are not 0 to %d" % (len(rows) - 1))
+
+    # Polarity
+    # Every register inverts once at its QN, and every inverter on a link once more.
+    loads = []
+    inversions = 0
+    for row in rows:
+        inversions += row[4]
+        loads.append(inversions)
+        inversions += 1
+    inversions += chain.get("scan_out_path", {}).get("inverters", 0)
+    for row, load in zip(rows, loads):
+        expected = (polarity(load), polarity(inversions - load))
+        if tuple(row[5:7]) != expected:
+            problems.append("stage %d loads %s and unloads %s, counted %s and %s" % (row[0], row[5], row[6], *expected))
+            break
+    if chain.get("inversions") != inversions or chain.get("inverted") != bool(inversions % 2):
+        problems.append("inversions %s (inverted %s), counted %d" %
+                        (chain.get("inversions"), chain.get("inverted"), inversions))
+
+    # Timing models
+    for corner, model in models.items():
+        clocks = arc_clocks(model, chain.get("scan_in"))
+        if clocks != {chain.get("clock")}:
+            problems.append("%s model times %s on %s" % (corner.upper(), chain.get("scan_in"), ", ".join(sorted(clocks)) or "no clock"))
+    return problems
+
+
+def check_scan(results, description, report, scan_flops, ports, abstract, models, shift, func):
+    chains = description.get("chains", [])
+    description_format = description.get("format", {})
+
+    # Chains
+    numbers = [chain.get("chain") for chain in chains]
+    problems = []
+    if description_format.get("register_columns") != REGISTER_COLUMNS:
+        problems.append("register columns %s" % description_format.get("register_columns"))
+    if numbers != list(range(SCAN_CHAINS)):
+        problems.append("chains numbered %s" % numbers)
+    if len(report.chains) != SCAN_CHAINS:
+        problems.append("%d chains in the scan report" % len(report.chains))
+    for chain in chains:
+        if (chain.get("scan_in"), chain.get("scan_out")) != ("scan_in[%s]" % chain.get("chain"), "scan_out[%s]" % chain.get("chain")):
+            problems.append("chain %s runs from %s to %s" % (chain.get("chain"), chain.get("scan_in"), chain.get("scan_out")))
+    results.item(not problems, "scan chains", "; ".join(problems) if problems else "%d chains, %d in the scan report" %
+                 (len(chains), len(report.chains)))
+
+    for chain in chains:
+        problems = chain_problems(chain, report, models)
+        results.item(not problems, "scan chain %s" % chain.get("chain"), "; ".join(problems[:4]) if problems else
+                     "%s, %d registers, %s to %s, %s" % (chain["clock"], chain["length"], chain["registers"][0][1],
+                                                         chain["registers"][-1][1],
+                                                         "inverted" if chain["inverted"] else "same polarity"))
+
+    # Registers
+    lengths = sum(chain.get("length", 0) for chain in chains)
+    rows = [row for chain in chains for row in chain.get("registers", [])]
+    results.item(lengths == len(rows) == report.scan_flops == description.get("scan_flops"), "scan flops",
+                 "lengths add up to %d, %d registers listed, %s in the description, %d in the scan report" %
+                 (lengths, len(rows), description.get("scan_flops"), report.scan_flops))
+    absent = [row[1] for row in rows if row[1] not in scan_flops]
+    wrong_cell = [row[1] for row in rows if row[1] in scan_flops and scan_flops[row[1]] != row[2]]
+    twice = len(rows) - len({row[1] for row in rows})
+    unlisted = len(set(scan_flops) - {row[1] for row in rows})
+    problems = []
+    if absent:
+        problems.append("%d not scan flops of the netlist (%s)" % (len(absent), ", ".join(absent[:4])))
+    if wrong_cell:
+        problems.append("%d with another cell (%s)" % (len(wrong_cell), ", ".join(wrong_cell[:4])))
+    if twice:
+        problems.append("%d listed twice" % twice)
+    if unlisted:
+        problems.append("%d scan flops of the netlist on no chain" % unlisted)
+    results.item(not problems, "scan registers", "; ".join(problems) if problems else
+                 "all %d are scan flops of the netlist, each once" % len(rows))
+
+    # Pins and modes
+    expected = {}
+    for chain in chains:
+        expected[chain.get("scan_in")] = "input"
+        expected[chain.get("scan_out")] = "output"
+        expected[chain.get("scan_enable")] = "input"
+        expected[chain.get("scan_mode")] = "input"
+    problems = []
+    for name, direction in sorted(expected.items(), key=lambda item: str(item[0])):
+        found = {"netlist": ports.get(name), "LEF": (abstract.pins.get(name) or {}).get("direction")}
+        for corner, model in models.items():
+            found[corner.upper()] = model.pins[name].attributes.get("direction") if name in model.pins else None
+        wrong = ["%s %s" % (view, value) for view, value in found.items() if value != direction]
+        if wrong:
+            problems.append("%s %s in %s" % (name, direction, ", ".join(wrong)))
+    results.item(not problems, "scan pins", "; ".join(problems[:6]) if problems else
+                 "%d pins with the same direction in the netlist, the LEF and both models" % len(expected))
+
+    problems = []
+    modes = description.get("modes", {})
+    for chain in chains:
+        for port, active in ((chain.get("scan_enable"), chain.get("scan_enable_active")),
+                             (chain.get("scan_mode"), chain.get("scan_mode_active"))):
+            inactive = 1 - active if active in (0, 1) else None
+            if (shift.get(port), func.get(port)) != (active, inactive):
+                problems.append("chain %s: %s active at %s, shift SDC %s, func SDC %s" %
+                                (chain.get("chain"), port, active, shift.get(port), func.get(port)))
+            elif (modes.get("shift", {}).get(port), modes.get("func", {}).get(port)) != (active, inactive):
+                problems.append("chain %s: %s active at %s, modes %s" % (chain.get("chain"), port, active, modes))
+    results.item(not problems, "scan modes", "; ".join(problems[:4]) if problems else
+                 "shift %s, func %s, as in both SDC files" %
+                 (" ".join("%s=%s" % item for item in sorted(modes.get("shift", {}).items())),
+                  " ".join("%s=%s" % item for item in sorted(modes.get("func", {}).items()))))
+
+
+# Manifest
+def read_manifest(path):
+    """Header fields and rows by file name."""
+    with open(path) as source:
+        lines = source.read().splitlines()
+    header = {}
+    position = 0
+    while position < len(lines) and lines[position].strip():
+        key, _, value = lines[position].partition(" ")
+        header[key] = value.strip()
+        position += 1
+    while position < len(lines) and not lines[position].strip():
+        position += 1
+    if position >= len(lines) or lines[position].split() != MANIFEST_COLUMNS:
+        raise CheckError("%s: no column line %s" % (path, " ".join(MANIFEST_COLUMNS)))
+    rows = {}
+    for number, line in enumerate(lines[position + 1:], position + 2):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != len(MANIFEST_COLUMNS) or words[0] in rows:
+            raise CheckError("%s:%d: %d columns or a file listed twice" % (path, number, len(words)))
+        rows[words[0]] = dict(zip(MANIFEST_COLUMNS, words))
+    return header, rows
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_manifest(results, header, rows, folder):
+    commit = header.get("commit", "")
+    results.item(re.match(r"^[0-9a-f]{40}(-dirty)?$", commit) is not None, "manifest commit", commit or "none named")
+
+    present = sorted(name for name in os.listdir(folder)
+                     if os.path.isfile(os.path.join(folder, name)) and name != MANIFEST and not name.endswith(".new"))
+    unlisted = sorted(set(VIEWS + present) - set(rows))
+    extra = sorted(set(rows) - set(present))
+    problems = []
+    if unlisted:
+        problems.append("not listed: %s" % ", ".join(unlisted))
+    if extra:
+        problems.append("listed but not in %s: %s" % (folder, ", ".join(extra)))
+    results.item(not problems, "manifest files", "; ".join(problems) if problems else
+                 "%d views listed, all present" % len(rows))
+
+    for name in sorted(set(rows) & set(present)):
+        row = rows[name]
+        path = os.path.join(folder, name)
+        size, digest = os.path.getsize(path), sha256(path)
+        problems = []
+        if row["bytes"] != str(size):
+            problems.append("%s bytes listed, file has %d" % (row["bytes"], size))
+        if row["sha256"] != digest:
+            problems.append("sha256 %s listed, file has %s" % (row["sha256"], digest))
+        if row["corner"] not in CORNERS:
+            problems.append("corner %s" % row["corner"])
+        results.item(not problems, "manifest %s" % name, "; ".join(problems) if problems else
+                     "%d bytes, sha256 %s..., corner %s, parasitics %s, mode %s" %
+                     (size, digest[:16], row["corner"], row["parasitics"], row["mode"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views")
@@ -295,6 +535,9 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--ss")
     parser.add_argument("--ff")
+    parser.add_argument("--scan")
+    parser.add_argument("--manifest")
+    parser.add_argument("--scan-report", default="build/flow/reports/scan_chains.txt")
     parser.add_argument("--out", default="build/views/run/check")
     args = parser.parse_args()
 
@@ -304,6 +547,11 @@ def main():
         "lef": args.lef or os.path.join(args.views, TOP + ".lef"),
         "ss": args.ss or os.path.join(args.views, TOP + "_ss.lib"),
         "ff": args.ff or os.path.join(args.views, TOP + "_ff.lib"),
+        "scan": args.scan or os.path.join(args.views, TOP + "_scan.json"),
+        "manifest": args.manifest or os.path.join(args.views, MANIFEST),
+        "report": args.scan_report,
+        "shift": os.path.join(args.views, TOP + "_shift.sdc"),
+        "func": os.path.join(args.views, TOP + "_func.sdc"),
     }
     results = Results("check_views", args.out)
 
@@ -317,6 +565,12 @@ def main():
         width, height = read_die(paths["def"])
         abstract = Abstract(paths["lef"])
         models = {corner: Model(paths[corner]) for corner in ("ss", "ff")}
+        with open(paths["scan"]) as source:
+            description = json.load(source)
+        report = read_scan_report(paths["report"])
+        scan_flops = read_scan_flops(paths["netlist"])
+        shift, func = case_values(paths["shift"]), case_values(paths["func"])
+        manifest_header, manifest_rows = read_manifest(paths["manifest"])
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         results.item(False, "reading", str(error))
         return results.finish()
@@ -384,6 +638,12 @@ def main():
         else:
             periods.append("%s %.1f and %.1f ps" % (clock, slow, fast))
     results.item(not problems, "periods SS over FF", "; ".join(problems) if problems else ", ".join(periods))
+
+    try:
+        check_scan(results, description, report, scan_flops, ports, abstract, models, shift, func)
+    except (AttributeError, IndexError, KeyError, TypeError) as error:
+        results.item(False, "scan description", "%s is not laid out as its format says (%s)" % (paths["scan"], error))
+    check_manifest(results, manifest_header, manifest_rows, args.views)
 
     # Figures
     figures = ["", "Figures at %.0f ps slew and %.0f fF load, in ps" % (SLEW_PS, LOAD_FF),

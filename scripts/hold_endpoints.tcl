@@ -46,6 +46,10 @@ run_check hold_endpoints_$mode {
   set ::clock_tree_built 1
   set sdc [expr {$mode eq "func" ? $sdc_file : "constraints/$mode.sdc"}]
   read_sdc $sdc
+  if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
+    read_sdc -echo $::env(CHECK_EXTRA_SDC)
+    lappend check_details "extra constraints: $::env(CHECK_EXTRA_SDC)"
+  }
   set spefs [spef_files]
   if {[llength $spefs] == 0} {
     error "no extracted parasitics for $check_db"
@@ -89,5 +93,6 @@ run_check hold_endpoints_$mode {
       [tcl::mathfunc::min {*}$slacks] $under_10 $under_20]
   }
   lappend check_details "classes counted over the $class_count worst endpoints of each path group ([llength $ends] endpoints)"
-  check_line [verdict [expr {[lindex $ends 0 0] >= 0}]] "hold FF $mode" [format "worst %.1f ps" [lindex $ends 0 0]]
+  check_line [verdict [expr {[lindex $ends 0 0] >= $hold_handover}]] "hold FF $mode" \
+    [format "worst %.1f ps (the block hands over at least %s ps)" [lindex $ends 0 0] $hold_handover]
 }
