@@ -13,7 +13,7 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 CHECK_SIMULATOR = SIMULATOR="sh tools/simulate.sh" SIM_THREADS=1 SIM_BUILD_THREADS=2
 CHECK_LAYPNR = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_splash -exit
 
-.PHONY: scan-shift reset-state clock-figures fixed-paths check-scripts-fail
+.PHONY: scan-shift reset-state clock-figures fixed-paths check-scripts-fail bench-checks bench-checks-fail
 
 # Netlist checks
 scan-shift:
@@ -23,6 +23,12 @@ scan-shift:
 reset-state:
 	$(CHECK_SIMULATOR) scripts/reset_state --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/reset_state \
 	  --timeout $(CHECK_TIMEOUT)
+
+# Bench runs with the checkers bound into the RTL
+BENCH_CHECKS_DIR ?= build/checks/bench
+
+bench-checks:
+	$(CHECK_SIMULATOR) scripts/bench_checks --out $(BENCH_CHECKS_DIR)
 
 # Layout checks
 # One laypnr run a check, its log beside the report. A run that stops before its summary line
@@ -43,6 +49,24 @@ clock-figures:
 
 fixed-paths:
 	$(call check_layout,fixed_paths,$(CHECKS_DIR)/fixed_paths,$(CHECK_DB))
+
+# Clock tree trace, a report that fails only when it cannot run
+clock-trace:
+	$(call check_layout,clock_trace,$(CHECKS_DIR)/clock_trace,$(CHECK_DB))
+
+# Worst hold endpoints at FF, one run a mode, with FF alone loaded
+hold-endpoints:
+	@status=0; \
+	for mode in func shift; do \
+	  $(MAKE) --no-print-directory -f tools/checks.mk hold-endpoints-mode HOLD_MODE=$$mode || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: clock-trace hold-endpoints hold-endpoints-mode hold-endpoints-extra
+hold-endpoints-mode: export HOLD_MODE := $(HOLD_MODE)
+hold-endpoints-extra: export HOLD_MODE := func
+hold-endpoints-mode:
+	$(call check_layout,hold_endpoints,$(CHECKS_DIR)/hold_endpoints_$(HOLD_MODE),$(CHECK_DB))
 
 # Failing demonstrations
 # Each check runs on a broken input and must fail on the item that the break touches. A
@@ -73,7 +97,18 @@ check-scripts-fail:
 	  CHECKS_DIR=$(FAILING_DIR))
 	$(call expect_fail,fixed_paths_exceptions,a multicycle and a max delay on the fixed paths,^FAIL (key broadcast|stall enables) exceptions,\
 	  $(MAKE) --no-print-directory -f tools/checks.mk fixed-paths-exceptions CHECKS_DIR=$(FAILING_DIR))
+	$(call expect_fail,hold_uncertainty,eight more ps of hold uncertainty on core_clk,^FAIL hold FF func,\
+	  $(MAKE) --no-print-directory -f tools/checks.mk hold-endpoints-extra CHECKS_DIR=$(FAILING_DIR))
 
 .PHONY: fixed-paths-exceptions
 fixed-paths-exceptions:
 	$(call check_layout,fixed_paths,$(CHECKS_DIR)/fixed_paths_exceptions,$(CHECK_DB),tests/cases/fixed_paths_exceptions.sdc)
+
+bench-checks-fail: FAILING_DIR := $(BENCH_CHECKS_DIR)/failing
+bench-checks-fail:
+	$(call expect_fail,merge_stamp_every_key,stamp counter stepping on keys without a match,^FAIL test=two_row .*merge order,\
+	  $(CHECK_SIMULATOR) scripts/bench_checks --fault rtl/tja_merge.sv=tests/cases/merge_stamp_every_key.sed \
+	  --only test=two_row --out $(FAILING_DIR)/merge_stamp_every_key)
+
+hold-endpoints-extra:
+	$(call check_layout,hold_endpoints,$(CHECKS_DIR)/hold_endpoints_extra,$(CHECK_DB),tests/cases/hold_uncertainty.sdc)

@@ -14,7 +14,7 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .PHONY: floorplan pdn place cts route finish gds layout-picture check-floorplan views check-views \
-  check-views-fail check-floorplan-fail FORCE
+  check-views-fail check-views-scan-fail check-views-manifest-fail check-floorplan-fail FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -127,9 +127,10 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 2
 VIEWS_FILES := pipal_tja.lef pipal_tja_ss.lib pipal_tja_ff.lib pipal_tja.v pipal_tja.spef pipal_tja.gds \
-               pipal_tja_func.sdc pipal_tja_shift.sdc
+               pipal_tja_func.sdc pipal_tja_shift.sdc pipal_tja_scan.json
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 
-views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/MANIFEST.txt
 
 $(VIEWS_DIR)/run/lef.inputs: $(FLOW_DIR)/final.odb FORCE
 	$(call flow_stamp,$< flow/settings.tcl flow/views.tcl,$(VIEWS_THREADS) $(LAYPNR_VERSION))
@@ -167,22 +168,75 @@ $(VIEWS_DIR)/pipal_tja.gds: $(FLOW_DIR)/final.gds FORCE
 $(VIEWS_DIR)/pipal_tja_%.sdc: constraints/%.sdc FORCE
 	$(call views_copy,$<)
 
+# Scan description, traced in the routed netlist and checked against the scan report
+SCAN_DESCRIPTION_INPUTS = $(FLOW_DIR)/final.v $(SCAN_REPORT) constraints/func.sdc constraints/shift.sdc \
+                          scripts/scan_description.py scripts/check_common.py
+
+$(VIEWS_DIR)/run/scan.inputs: $(FLOW_DIR)/final.v FORCE
+	$(call flow_stamp,$(SCAN_DESCRIPTION_INPUTS),$(shell python3 --version))
+
+$(VIEWS_DIR)/pipal_tja_scan.json: $(VIEWS_DIR)/run/scan.inputs
+	python3 scripts/scan_description.py --netlist $(FLOW_DIR)/final.v --scan-report $(SCAN_REPORT) \
+	  --shift-sdc constraints/shift.sdc --func-sdc constraints/func.sdc --out $@ || { rm -f $@; exit 1; }
+
+# Manifest
+# It is written on every run, after every other view, so that it names the commit in use.
+$(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) FORCE
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --out $@ $(VIEWS_FILES)
+
 # Views check, and the same check on an abstract with one pin taken out, which must fail on it
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --scan-report $(SCAN_REPORT)
+
 check-views: views
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --out $(VIEWS_DIR)/run/check
+	$(VIEWS_CHECK) --out $(VIEWS_DIR)/run/check
 
 check-views-fail: views
 	@mkdir -p $(VIEWS_DIR)/run/failing
 	@awk '$$1 == "PIN" && $$2 == "out_tlast" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "out_tlast" { skip = 0 }' \
 	  $(VIEWS_DIR)/pipal_tja.lef > $(VIEWS_DIR)/run/failing/no_out_tlast.lef
-	@if python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def \
-	     --lef $(VIEWS_DIR)/run/failing/no_out_tlast.lef --out $(VIEWS_DIR)/run/failing > $(VIEWS_DIR)/run/failing/check.log 2>&1; then \
+	@if $(VIEWS_CHECK) --lef $(VIEWS_DIR)/run/failing/no_out_tlast.lef --out $(VIEWS_DIR)/run/failing \
+	     > $(VIEWS_DIR)/run/failing/check.log 2>&1; then \
 	  echo "FAIL check-views-fail: the check passed an abstract without out_tlast, log $(VIEWS_DIR)/run/failing/check.log"; exit 1; \
 	elif grep -E "^FAIL .*out_tlast" $(VIEWS_DIR)/run/failing/check.log; then \
 	  echo "PASS check-views-fail: the check failed on the missing pin"; \
 	else \
 	  echo "FAIL check-views-fail: no FAIL line names out_tlast, log $(VIEWS_DIR)/run/failing/check.log"; exit 1; \
 	fi
+
+# Scan description and manifest on broken copies
+# The scan description is written from a scan report with stages 10 and 11 of chain 3 swapped,
+# and checked with stage 500 of chain 7 dropped. The manifest is checked with one wrong digest
+# (the SS model). Each run must fail and name what was broken.
+define views_expect_fail
+	@if $(2) > $(VIEWS_DIR)/run/failing/$(1).log 2>&1; then \
+	  echo "FAIL $(1): the check passed, log $(VIEWS_DIR)/run/failing/$(1).log"; exit 1; \
+	elif grep -E "$(3)" $(VIEWS_DIR)/run/failing/$(1).log; then \
+	  echo "PASS $(1): failed on the broken item"; \
+	else \
+	  echo "FAIL $(1): no line matching '$(3)', log $(VIEWS_DIR)/run/failing/$(1).log"; exit 1; \
+	fi
+endef
+
+check-views-scan-fail: views
+	@mkdir -p $(VIEWS_DIR)/run/failing
+	@awk '/^chain / { chain = $$2 } chain == 3 && NF == 2 && $$1 == 10 { held = $$2; next } \
+	      chain == 3 && NF == 2 && $$1 == 11 { printf "%6d %s\n%6d %s\n", 10, $$2, 11, held; next } { print }' \
+	  $(SCAN_REPORT) > $(VIEWS_DIR)/run/failing/scan_chains_swapped.txt
+	$(call views_expect_fail,scan_swapped,python3 scripts/scan_description.py --netlist $(FLOW_DIR)/final.v \
+	  --scan-report $(VIEWS_DIR)/run/failing/scan_chains_swapped.txt \
+	  --out $(VIEWS_DIR)/run/failing/scan_swapped.json,^scan description: chain 3: .* stage 10$$)
+	@awk '/^      "chain": 7,$$/ { chain = 1 } chain && /^        \[500, / { chain = 0; next } { print }' \
+	  $(VIEWS_DIR)/pipal_tja_scan.json > $(VIEWS_DIR)/run/failing/scan_dropped.json
+	$(call views_expect_fail,scan_dropped,$(VIEWS_CHECK) --scan $(VIEWS_DIR)/run/failing/scan_dropped.json \
+	  --out $(VIEWS_DIR)/run/failing/scan_dropped,^FAIL scan chain 7\b)
+
+check-views-manifest-fail: views
+	@mkdir -p $(VIEWS_DIR)/run/failing
+	@awk '$$1 == "pipal_tja_ss.lib" { $$3 = ($$3 ~ /^0/ ? "1" : "0") substr($$3, 2) } { print }' \
+	  $(VIEWS_DIR)/MANIFEST.txt > $(VIEWS_DIR)/run/failing/manifest_bad_digest.txt
+	$(call views_expect_fail,manifest_bad_digest,$(VIEWS_CHECK) \
+	  --manifest $(VIEWS_DIR)/run/failing/manifest_bad_digest.txt \
+	  --out $(VIEWS_DIR)/run/failing/manifest_bad_digest,^FAIL manifest pipal_tja_ss.lib)
 
 # Floorplan check, on the floorplan and on the placed design
 check-floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb

@@ -1,10 +1,13 @@
 #!/bin/sh
-# Simulator hook of the netlist checks: simulate.sh FILE_LIST TOP
+# Simulator hook of the netlist checks and the bench checks: simulate.sh FILE_LIST TOP [+PLUSARG ...]
 # Poppy runs in four states. Timing checks and specify paths are off, so the kit's cell models
 # run with zero delay from X.
-if [ $# -ne 2 ]; then
-    echo "usage: simulate.sh FILE_LIST TOP" >&2
+if [ $# -lt 2 ]; then
+    echo "usage: simulate.sh FILE_LIST TOP [+PLUSARG ...]" >&2
     exit 2
 fi
-exec poppy sim -f "$1" --top "$2" --seed "${SIM_SEED:-1}" -nospecify \
-    --threads "${SIM_THREADS:-1}" --build-threads "${SIM_BUILD_THREADS:-2}"
+file_list=$1
+top=$2
+shift 2
+exec poppy sim -f "$file_list" --top "$top" --seed "${SIM_SEED:-1}" -nospecify \
+    --threads "${SIM_THREADS:-1}" --build-threads "${SIM_BUILD_THREADS:-2}" "$@"
