@@ -21,6 +21,8 @@ step() {
 }
 
 step bench_and_mutants make mutants
+step bench_checks make bench-checks
+step bench_checks_fail make bench-checks-fail
 step synthesis make synth
 step placement make place
 step floorplan_check make check-floorplan
