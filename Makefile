@@ -34,7 +34,7 @@ signoff: gds
 
 signoff-scripts: gds
 	@status=0; \
-	for target in check-floorplan scan-shift reset-state clock-figures fixed-paths; do \
+	for target in check-floorplan scan-shift reset-state clock-figures fixed-paths hold-endpoints clock-trace; do \
 	  $(MAKE) $$target || { echo "$$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -248,7 +248,7 @@ last column says.
        period is limited to 12 ns (*Pipal-TJA interface*, section Resets).
      - ``test=core_reset`` (four-cycle resets at eight phases against
        ``ring_clk``; it fails on a copy of the RTL without the stretch),
-       ``test=core_reset,ring_period_ns=12`` (the same at the longest
+       ``+test=core_reset +ring_period_ns=12`` (the same at the longest
        allowed ring period; a scratch run at 20 ns read ``PAIR_COUNT`` 0
        after the first short reset)
      - passes

@@ -20,10 +20,24 @@ fixed paths            a multicycle and a max delay on the two     ``FAIL key br
                        paths                                       and ``FAIL stall enables exceptions ... set_max_delay``
 views                  an abstract without ``out_tlast``           ``FAIL LEF pins 1 missing (out_tlast)``
                        (``make check-views-fail``)
+scan description       stages 10 and 11 of chain 3 swapped in a    ``scan description: chain 3: report lists 1005 stages,
+                       copy of the scan report                     netlist 1005, first difference at stage 10``
+                       (``make check-views-scan-fail``)
+views, scan            stage 500 of chain 7 dropped from the scan  ``FAIL scan chain 7 length 1005, 1004 registers listed``
+                       description (same target)
+views, manifest        one wrong SHA-256 (the SS model) in a copy  ``FAIL manifest pipal_tja_ss.lib sha256 07cde692...``
+                       of the manifest
+                       (``make check-views-manifest-fail``)
+hold hand-over         8 ps more hold uncertainty on ``core_clk``  ``FAIL hold FF func worst 6.1 ps (the block hands over at
+                       (``tests/cases/hold_uncertainty.sdc``)      least 10 ps)``
+merge order            an RTL copy whose stamp counter also steps  ``FAIL test=two_row ERROR: ... merge order: a group of
+(bench checks)         on keys without a match                     stamp cur + 1 is the first pending group (rows
+                       (``make bench-checks-fail``)                000010000, cur 44)``
 =====================  ==========================================  ============================================================
 
-The scan-shift, reset-state, clock and path demonstrations are repeated by
-``make check-scripts-fail``. The placement gate's demonstration was run by
+The scan-shift, reset-state, clock, path and hold demonstrations are
+repeated by ``make check-scripts-fail``, and the merge order one by ``make
+bench-checks-fail``, which ``make test`` runs. The placement gate's demonstration was run by
 hand with a copy of constraints/func.sdc without the two egress
 ``set_output_delay`` lines, given to the flow as ``FLOW_SDC``.
 
