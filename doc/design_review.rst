@@ -4,7 +4,7 @@ Design review
 The architecture plan was reviewed before any design work by reviewers who
 had only the requirements and the plan, and a second set of cases was raised
 later from the same two documents. Each row gives the failing case, its
-severity, the fix now in the specification (doc/plan.rst) and the testbench run
+severity, the fix now in *Pipal-TJA specification* and the testbench run
 or flow step that shows it. A run is named by its plusargs, as the testbench
 prints it. Where a run is not passing yet, the status column says so.
 
@@ -299,3 +299,70 @@ last column says.
        row 4's ``cur + 1`` group in the mutant's state for 1,439 cycles,
        none of them first
      - passes; the mutant still survives
+
+Closure of the signed-off layout
+--------------------------------
+
+These points were left weak or untraced by the first signed-off layout (run
+signoff1) and were settled at their causes on the final layout, whose
+whole sign-off is run close2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 25 15
+
+   * - id
+     - point
+     - cause and action
+     - covered by
+     - status
+   * - C1
+     - The outline fixed at the RTL freeze is a goal of the limits
+       (die at most 20,477.5 um2).
+     - The die stays 181.008 x 113.130 um (20,477 um2).
+     - sign-off ``goals`` and ``lock`` (run close2)
+     - passes
+   * - C2
+     - Clock skew rose from 17.6 to 49.5 ps at SS.
+     - Not the M7 straps: the tree builder saw 45.2 ps right after the tree,
+       on placement estimates, and the same placement under the old grid
+       gave the same figure. At a bound of 40 ps the builder skipped its
+       balancing pass, leaving the gated branches 30 ps behind the free
+       ones and the macro pins 18 ps ahead. The bound is now 20 ps.
+     - ``make clock-trace`` before and after (run close2): skew 13.9 ps
+       at SS and 11.1 ps at FF on sign-off's parasitics
+     - fixed
+   * - C3
+     - Hold at FF had 4.5 ps of margin.
+     - All of the 200 worst hold endpoints were scan hops between flops
+       behind different clock gates, where the derates on the unshared
+       branches took the margin. The stitcher keeps each gate's flops
+       together, and hold is repaired to 16 ps. The block hands over at
+       least 10 ps at FF, on the one set of RC rules.
+     - ``make hold-endpoints`` (run close2); fails below 10 ps, as
+       seen with 8 ps more hold uncertainty
+     - fixed
+   * - C4
+     - The DRC deck samples 46 of the 228 windows a run.
+     - Eight more draws on the final layout, seeds 4 to 11.
+     - ``signoff run --only drc --seed N`` (run drc_seeds)
+     - passes
+   * - C5
+     - The surviving merge mutant was argued equivalent, not proved.
+     - See D7. The assertion ``next_group_never_first`` is checked in every
+       bench run, and ``test=merge_next`` is a directed attempt.
+     - ``make bench-checks``, ``make bench-checks-fail``
+     - the mutant still survives
+   * - C6
+     - The reset-flag stretch was simulated only at a 4 ns ring period.
+     - See D3. The stretch covers 13.7 ns, and the documents allow 12 ns.
+     - ``+test=core_reset +ring_period_ns=12``
+     - passes
+   * - C7
+     - The project's failing inputs lay among the testbench files, and two
+       tool scripts gave ``GRID_ROWS`` defaults of 8 and 9.
+     - The failing inputs are in tests/cases. The frozen size is held only
+       by the top module's default, and the netlist built without the
+       parameter is identical to the one built with 9.
+     - ``make check-scripts-fail``, ``make synth``
+     - fixed

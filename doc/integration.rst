@@ -8,9 +8,9 @@ owner what the block needs from its surroundings. The ports and the ring
 protocol are described in *Pipal-TJA interface*, and the reasons behind the
 budgets in *Pipal-TJA specification*, section Timing budgets.
 
-Measured figures come from the signed-off layout of run signoff1 (commit
-a9c8388) and from the views written from it. The LEF that ``make views``
-writes is always the authority.
+Measured figures come from the layout of release 1.0 (commit and run in
+*Pipal-TJA release 1.0*) and from the views written from it. The LEF that
+``make views`` writes is always the authority.
 
 Views
 -----
@@ -30,7 +30,18 @@ file                        content
 ``pipal_tja.gds``           layout, merged with the kit's cells
 ``pipal_tja_func.sdc``      block constraints of the functional mode
 ``pipal_tja_shift.sdc``     block constraints of scan shift
+``pipal_tja_scan.json``     scan chains for the tester, traced in the routed
+                            netlist
+``MANIFEST.txt``            every file above with its size, SHA-256, corner,
+                            parasitics, mode and the commit that built it
 ==========================  =====================================================
+
+The manifest starts with the design name and the commit that ran ``make
+views``, marked ``-dirty`` when tracked files had changes. Its corner column
+reads ``SS`` or ``FF`` for the timing models, ``all`` for the parasitics and
+the constraints, which serve both corners, and ``none`` for the layout, the
+abstract, the netlist and the scan description. The views check compares
+every size and digest with the files.
 
 Each timing model is written in a session that holds its own corner alone. We
 found that a fast model written with both corners loaded keeps the slow
@@ -91,7 +102,7 @@ on the die edge.
    * - ``scan_in``, ``scan_out`` (32)
      - north
      - M7
-     - x = 15.7 to 164.9 um
+     - x = 15.5 to 167.3 um
 
 Signals inside the block use M2 to M7, and the SRAMs block M1 to M4. The
 chip must not route over the block on M1 to M8.
@@ -113,9 +124,9 @@ point of every strap held at the supply. Its limit is 3% on each rail, and the
 drop in the chip's grid above the block comes on top of that, so the chip
 must budget its own share separately.
 
-On the layout of run signoff1, sign-off measured 1.31% on VDD and 0.73% on
-VSS, both at the lower pair buffer macro. The same run gave 62.4 mW on the
-workload, 46.7 mW of it in the SRAMs (an estimate, see below).
+On the layout of run close2, sign-off measured 1.31% on VDD and 0.73% on
+VSS, both at the lower pair buffer macro. The same run gave 63.0 mW on the
+workload, 46.6 mW of it in the SRAMs (an estimate, see below).
 
 Clocks
 ------
@@ -125,23 +136,42 @@ channel clock divider, which stands next to the block's southeast corner where
 the ``core_clk`` pin is. All four copies run their rings on the same
 ``ring_clk``, which is asynchronous to ``core_clk``.
 
-============  ============  ===========  ====================  =========  ========
-clock         frequency     uncertainty  insertion, SS         skew, SS   sinks
+============  ============  ===========  ======================  =========  ========
+clock         frequency     uncertainty  insertion, SS (late)    skew, SS   sinks
                             (setup,
                             hold)
-============  ============  ===========  ====================  =========  ========
-``core_clk``  1.2 GHz       25, 10 ps    187.3 to 237.9 ps     50.5 ps    15,082
+============  ============  ===========  ======================  =========  ========
+``core_clk``  1.2 GHz       25, 10 ps    225.1 to 238.9 ps       13.9 ps    15,082
               (833.333 ps)
-``ring_clk``  250 MHz       120, 10 ps   121.1 to 124.7 ps     3.6 ps     392
-============  ============  ===========  ====================  =========  ========
+``ring_clk``  250 MHz       120, 10 ps   144.5 to 147.1 ps       2.6 ps     392
+============  ============  ===========  ======================  =========  ========
 
-The insertion and skew were measured by the flow on the extracted layout of
-run signoff1 (``build/flow/reports/final_timing.txt``), late at SS, from the
-clock pin to every register and SRAM clock pin. The timing models carry the
-clock-tree latency of each corner (``core_clk`` 170 to 200 ps at SS and 115 to
-136 ps at FF, early to late, for a 20 ps clock slew, as read from the views
-of run route9's layout; the signoff1 views were not read for it), and the
-chip's clock tree must be balanced against the figures of the views it uses.
+The ``core_clk`` figures are late arrivals with the block's 5% derate, from
+the clock pin to every register and SRAM clock pin, read by ``make
+clock-trace`` on sign-off's parasitics of run close2. At FF the same tree
+spans 145.7 to 156.7 ps (11.1 ps). The ``ring_clk`` figures come from the
+flow's own report on its extraction (``reports/final_timing.txt``). Sign-off
+reads a mean arrival at the registers of 212.6 ps at SS and 140.3 ps at FF
+for ``core_clk``, without derates, and its port budgets count from that mean.
+
+The chip balances its tree against the timing models. For a 20 ps clock slew
+at the pin they give ``core_clk`` a clock-tree path of 185.4 ps (early) to
+210.1 ps (late) at SS and 124.9 to 141.9 ps at FF, and ``ring_clk`` 118.4 to
+126.4 ps at SS and 78.3 to 83.8 ps at FF. The tables of the views cover clock
+slews from 0 to 318 ps.
+
+Hold margin
+-----------
+
+The block hands over at least 10 ps of hold slack at FF in both modes, and
+``make hold-endpoints`` fails below that. On sign-off's FF parasitics of run
+close2 the worst hold slack is 13.5 ps in func and in shift, with FF alone
+loaded. The kit has one set of extraction rules, so the same parasitics
+serve SS and FF, and the margin is against those. The ten worst endpoints are
+nine scan hops and one key bank data pin (14.1 ps), and the worst
+register-to-register path and the worst port path have 15.6 and 16.7 ps. The
+chip's flat timing can read a block's internal hold a few ps worse than the
+block alone, which the margin is meant to cover.
 
 Port budgets
 ------------
@@ -204,11 +234,11 @@ after the 120 ps uncertainty. The 1.8 ns outside an output must cover the
 wire and the next copy's 0.48 ns input path, so the wire between two copies,
 together with any ``ring_clk`` skew between them, may take up to 1.3 ns.
 
-The models hold every arc. On the views of run signoff1, the views check
-found the egress output nearest between the corners to be ``out_tdata[94]``,
-with 347.3 ps of clock to output at SS and 204.3 ps at FF, and minimum
-periods of 798.9 ps (SS) and 453.4 ps (FF) on ``core_clk`` and 916.6 ps and
-508.9 ps on ``ring_clk``.
+The models hold every arc. On the views of the release layout, the views
+check found the egress output nearest between the corners to be
+``out_tdata[94]``, with 348.6 ps of clock to output at SS and 203.4 ps at FF,
+and minimum periods of 797.1 ps (SS) and 443.3 ps (FF) on ``core_clk`` and
+916.8 ps and 513.2 ps on ``ring_clk``.
 
 Resets
 ------
@@ -244,10 +274,22 @@ shift      1            1              both at 200 MHz
 The chip must hold both pins at 0 in normal operation. The block has 16
 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 run on
 ``core_clk`` and hold 1,004 or 1,005 flops each, and chain 15 runs on
-``ring_clk`` with 392 flops (15,466 flops in all on run signoff1's layout). Every
-stage inverts, so a chain of odd length returns the shifted pattern inverted.
-The flow writes the order of every chain into its scan report
-(``build/flow/reports/scan_chains.txt``). In ``scan_mode`` the synchronised
+``ring_clk`` with 392 flops (15,466 flops in all). Every stage inverts, so a
+chain of odd length returns the shifted pattern inverted: chains 1 to 14 do,
+and chains 0 and 15 do not. The stitcher keeps the flops behind one clock gate
+together in a chain, so most hops stay inside one branch of the tree.
+
+``pipal_tja_scan.json`` is the tester's description. It is traced in the
+routed netlist from each ``scan_out`` back to its ``scan_in`` and checked
+against the flow's scan report. Its ``format`` object explains every key,
+and ``modes`` gives ``scan_en`` and ``scan_mode`` in each mode. Each entry of
+``chains`` holds the chain's number, clock and capture edge, its scan-in,
+scan-out, scan enable and scan mode pins with their active values, its
+length, the cells between its last register and ``scan_out``, and whether
+it returns the pattern inverted. Its ``registers`` list runs from
+``scan_in`` (position 0) to ``scan_out``, with each register's instance,
+cell, the buffers and inverters on the link into its SI, and its load and
+unload polarity (``same`` or ``inverted``). In ``scan_mode`` the synchronised
 resets are held inactive, so the reset pins do not disturb shift or capture.
 
 SRAMs

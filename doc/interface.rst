@@ -58,8 +58,8 @@ taken in lane order, so a beat with keys in lanes 0 and 2 gives two keys, lane
 0 first. The block ends with the beat that has ``in_tlast`` high, which may
 carry no key at all.
 
-The DMA sends the blocks of a job in the order given in doc/plan.rst (Job
-model): each outer block, then every inner block, for every outer block. It
+The DMA sends the blocks of a job in the order given in *Pipal-TJA specification*,
+section Job model: each outer block, then every inner block, for every outer block. It
 sends nothing for a job whose ``OUTER_LEN`` or ``INNER_LEN`` is zero.
 
 ``in_tready`` is low outside a job and may be low at any time during one. It
@@ -88,7 +88,7 @@ job without pairs      ``16'h0000``     1             undefined
 
 Every job ends with exactly one beat with ``out_tlast`` high, and only the
 last beat of a job can carry a single pair. Pair order is the one in
-doc/plan.rst (Output order). ``out_tdata[127:64]`` is undefined in a beat with
+*Pipal-TJA specification*, section Output order. ``out_tdata[127:64]`` is undefined in a beat with
 ``out_tkeep = 16'h00FF``.
 
 Ring frames

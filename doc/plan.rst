@@ -17,7 +17,7 @@ on a grid of cells that hold outer keys while the inner keys stream past them,
 which is the systolic form of the non-equi-join of the same paper (section 4.4).
 
 The ports, registers and the outcome of every conflict seen from outside are in
-doc/interface.rst. This document explains how the block produces them.
+*Pipal-TJA interface*. This document explains how the block produces them.
 
 Sizes used below
 ----------------
@@ -39,7 +39,7 @@ pair buffer             256 pairs  128 words of two pairs
 the value that comes nearest to the planned 50,000 placed cells. Eight rows
 gave 40,352 cells after synthesis and 44,373 placed, nine rows give about
 44,200 after synthesis, so about 48,600 placed, and ten rows about 53,100
-placed (runs/trial_synthesis.rst).
+placed (run trial_synthesis).
 
 Job model
 ---------
@@ -413,7 +413,7 @@ which are daisy-chained. Each node takes a whole frame into a buffer, acts on
 it when the header's hop count is zero and the frame is not done yet,
 decrements the hop count of frames for later nodes, and sends the frame on.
 The frame format, the register map and the rules for malformed frames are in
-doc/interface.rst.
+*Pipal-TJA interface*.
 
 A node leaving reset drops bytes until a byte with ``ring_in_first``, and a
 byte with ``ring_in_first`` always starts a new frame and discards a partial
@@ -641,6 +641,6 @@ Verification
 
 The reference model (model/) is SystemVerilog and computes the pair sequence
 of a job from its configuration and key columns. The self-checking testbench
-(tb/) drives the ports as doc/interface.rst describes and compares every output
+(tb/) drives the ports as *Pipal-TJA interface* describes and compares every output
 beat with the model, pair order included. Its runs, their purpose and the
-review findings that they cover are listed in doc/design_review.rst.
+review findings that they cover are listed in *Design review*.
