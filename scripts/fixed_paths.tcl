@@ -86,8 +86,8 @@ run_check fixed_paths {
     "[llength $key_registers] key_q registers reach [llength $reached] of [llength $key_inputs] column-0 inputs in [llength $reached_rows] of [llength $rows] rows"
 
   # Stall enables
-  # From the regional copies of every row's almost-full flag to each clock-gate enable and
-  # register data input they reach.
+  # From the regional copies of every row's almost-full flag to each clock-gate enable,
+  # register data input and SRAM input pin (enables, addresses and data) they reach.
   set flags [get_cells $stall_flag_sources]
   set flag_kinds [lsort -unique [lmap cell $flags {regsub {.*\.(af_[a-z]+_q).*} [get_full_name $cell] {\1}}]]
   if {$flag_kinds ne {af_east_q af_grid_q af_west_q}} {
@@ -95,8 +95,32 @@ run_check fixed_paths {
   }
   set gate_enables [get_pins $stall_enable_targets]
   set data_inputs [get_pins -of_objects [all_registers -cells] -filter "name == D"]
-  set reached [report_fixed_path "stall enables" $flags [concat $gate_enables $data_inputs]]
+  set macro_inputs {}
+  set macro_names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_names [$inst getName]
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+          lappend macro_inputs $pin
+        }
+      }
+    }
+  }
+  if {[llength $macro_inputs] == 0} {
+    error "no SRAM input pins"
+  }
+  set reached [report_fixed_path "stall enables" $flags [concat $gate_enables $data_inputs $macro_inputs]]
   set gates [llength [lsearch -all -glob $reached */ENA]]
+  set macro_reached {}
+  foreach pin $reached {
+    if {[lsearch -exact $macro_names [file dirname $pin]] >= 0} {
+      lappend macro_reached $pin
+    }
+  }
+  set macro_pins [llength $macro_reached]
   check_line [verdict [expr {$gates > 0}]] "stall enables reach" \
-    "[llength $flags] flag copies reach $gates clock-gate enables and [expr {[llength $reached] - $gates}] register D pins"
+    "[llength $flags] flag copies reach $gates clock-gate enables, [expr {[llength $reached] - $gates - $macro_pins}] register D pins and $macro_pins SRAM input pins"
+  lappend check_details "SRAM input pins searched: [llength $macro_inputs] on [llength $macro_names] macros" \
+    "SRAM input pins reached: [join $macro_reached { }]"
 }
