@@ -16,6 +16,8 @@ full1               35a851d   whole sign-off    +37.1     0       +5.8     0    
 pdn2                trial     sign-off groups   +41.2     0       +4.5     0          0       9,001
 signoff1            a9c8388   whole sign-off    +41.2     0       +4.5     0          0       9,001
 make_signoff1       c1caa17   make signoff      +41.2     0       +4.5     0          0       9,001
+close1              518218f   whole sign-off    +43.1     0       +13.5    0          0       8,923
+close2              43c221b   whole sign-off    +43.1     0       +13.5    0          0       8,923
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the

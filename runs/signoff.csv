@@ -10,16 +10,16 @@ pipal_tja,bench_stall_duty_pct,30.81
 pipal_tja,bench_two_row_pair_cycles,1056
 pipal_tja,bench_two_row_stall_cycles,0
 pipal_tja,bench_workload_stall_cycles,0
-pipal_tja,cell_area_um2,9001.41
+pipal_tja,cell_area_um2,8923.4
 pipal_tja,core_area_um2,19225.4
 pipal_tja,die_area_um2,20477.4
 pipal_tja,excepted_endpoints,1208
 pipal_tja,exceptions,16
-pipal_tja,hold_slack_ns,0.004472
+pipal_tja,hold_slack_ns,0.013489
 pipal_tja,max_delays_ns,0.833333
 pipal_tja,period_ns,0.833333
-pipal_tja,power_mw,62.3583
-pipal_tja,setup_slack_ns,0.041204
+pipal_tja,power_mw,62.9714
+pipal_tja,setup_slack_ns,0.043144
 pipal_tja,synth_cells,44206
 pipal_tja,timed_endpoints,63284
-pipal_tja,wire_length_um,265143
+pipal_tja,wire_length_um,269020
