@@ -12,61 +12,63 @@ core runs at 1.2 GHz on `core_clk`, and a daisy-chained register ring on
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off: the whole run of the `signoff` command on the
-layout of commit a9c8388 (run `signoff1`) ended in SIGNOFF PASS, in both
-modes at SS, TT and FF, and the project's own checks passed on the same
-layout. `make signoff` from a clean checkout of commit c1caa17 (run
-`make_signoff1`) rebuilt the same final DEF and passed again, record
-included.
+This is release 1.0 of the block. Its figures come from `make signoff` on a
+clean checkout of the release commit (run `clean1`), and the release run
+of the `signoff` command (`--release`, run `release1`) gave SIGNOFF PASS
+with nothing open. doc/release.rst is the page for chip integration, with
+the commit and the run behind every figure.
 
 ## Targets and results
 
-Figures come from run `signoff1` (runs/signoff1.rst, excerpt in
-runs/signoff1_report.txt) and from the project's scripts on the same layout.
-The SRAMs have typical views only, so every figure that involves their timing
-or power is an estimate.
+Figures come from run `clean1` (runs/clean1.rst) and from the project's
+scripts on the same layout with sign-off's parasitics. The SRAMs have
+typical views only, so every figure that involves their timing or power is
+an estimate.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 25 ps | slack >= 0 | +41.2 ps (func), +519 ps (shift) | met |
-| hold, SS and FF, 10 ps | slack >= 0 | +4.5 ps (FF, both modes), +30.0 ps (SS) | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 25 ps | slack >= 0 | +43.1 ps (func), +528 ps (shift) | met |
+| hold, SS and FF, 10 ps | slack >= 0 | +13.5 ps (FF, both modes), +36.6 ps (SS) | met |
 | ring_clk 250 MHz, 120 ps | slack >= 0 | included in the rows above | met |
 | port budgets (ingress 400 ps, egress 375 ps, ring 3.4 / 1.8 ns) | sign-off sdc check | 21 of 21 items | met |
-| core clock insertion, SS (project script) | <= 350 ps | 239.3 ps max, 223.7 ps mean | met |
-| core clock skew, SS (project script) | <= 80 ps | 49.5 ps | met |
-| SLVT share of cells (project script) | <= 25% | 4.7% (2,355 of 49,972) | met |
-| outline | die 1.6 x height, 54% at start | 181.008 x 113.130 um, 53.9% at floorplan | met |
+| core clock insertion, SS (project script) | <= 350 ps | 238.9 ps max, 230.7 ps mean | met |
+| core clock skew, SS (project script) | <= 80 ps | 13.9 ps | met |
+| SLVT share of cells (project script) | <= 25% | 5.0% (2,441 of 48,594) | met |
+| outline | die 1.6 x height, 54% at start; die area <= 20,477.5 um2 | 181.008 x 113.130 um (20,477 um2), 53.9% at floorplan | met |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, supply pins on M9 | met |
 | static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | met |
-| DRC | no rule beyond a stock block's | 0 markers | met |
+| DRC | no rule beyond a stock block's | 0 markers, in the default draw and eight more | met |
 | LVS, routing | clean | clean, 0 router violations | met |
-| throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 (`FIGURE pair_cycles`) | met |
-| egress ready half the time | no lost or duplicate pair | 0 lost, 0 duplicate, stall duty 30.8% | met |
-| the two fixed one-cycle paths, no exception (project script) | slack >= 0 | key broadcast +446 ps, stall enables +82.6 ps at SS | met |
+| throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 (`FIGURE pair_cycles`, RTL and routed netlist) | met |
+| egress ready half the time | no lost or duplicate pair | 0 lost, 0 duplicate, stall duty 30.81% (RTL and routed netlist) | met |
+| the two fixed one-cycle paths, no exception (project script) | slack >= 0 | key broadcast +478.0 ps, stall to gate enables, D pins and key bank address and enable +58.2 ps, at SS | met |
 | bench coverage | 90% lines and branches | 100% and 100% | met |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | met |
-| placed cells | about 50,000 (estimate) | 49,972 | met |
-| power on the workload (estimate) | none | 62.4 mW, 46.7 mW of it in the macros | recorded |
+| placed cells | about 50,000 (estimate) | 48,594 | met |
+| power on the workload (estimate) | none | 63.0 mW, 46.6 mW of it in the macros | recorded |
+| hold handed over at FF (project script) | >= 10 ps | 13.5 ps | met |
 
-## Known limits of the sign-off
+## Known limits
 
 These pass, but rest on less than a full check:
 
 - The SRAMs have typical views only, so their timing carries a 10% derate
   and their power is the specification's 3 and 4 mW plus their Liberty, and
   every IR and SRAM timing figure is an estimate.
-- The DRC deck checks a sample of the die (46 of 228 windows a run). Four
-  draws on the final grid found nothing.
-- Hold at FF has 4.5 ps of margin.
+- The DRC deck checks a sample of the die (46 of 228 windows a run). The
+  default draw and seeds 4 to 11 on the final layout found nothing, and
+  together they covered 163 of the 228 windows (run `drc_seeds`). The other
+  65 were not checked on this layout.
 - One mutant of the first draw survives (the second-bit logic of a group of
-  stamp cur + 1 in the merge). It can change no output, because such a group
-  is never first while stamp cur has pairs; this was argued and probed in
-  simulation, not proved.
-- The core stretches its reset flag for 31 core cycles so that the ring sees
-  a short core reset. That holds for ring periods up to about 8 ns, which was
-  not simulated at other ring periods.
-- The clock skew rose from 17.6 to 49.5 ps when the power grid gained its M7
-  straps; the cause was not traced.
+  stamp cur + 1 in the merge). The invariant that makes it harmless, that
+  such a group is never the first pending group, is asserted in every bench
+  run by the bench checks (`next_group_never_first`, `make bench-checks`);
+  it is not proved, and the sign-off bench cannot carry the assertion,
+  since it allows no reference into the design.
+- The ring clock period must stay at or below 12 ns. The reset-flag stretch
+  covers 13.7 ns, and `core_reset` runs at 4 and 12 ns.
+- Hold at a chip's flat timing was not measured; the block hands over at
+  least 10 ps at FF for it.
 
 ## RTL freeze
 
@@ -82,11 +84,11 @@ ASAP7 platform under `$FLOW_HOME`. Builds go to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: bench and mutants, synthesis, placement, floorplan check, equivalence, early sign-off |
+| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, synthesis, placement, floorplan check, equivalence, early sign-off |
 | `make bench` | the testbench's twelve runs on the RTL, through sign-off |
 | `make synth`, `make place`, `make gds` | the flow up to each stage |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
 registers, doc/integration.rst tells the chip's top level how to use the
