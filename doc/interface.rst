@@ -78,13 +78,13 @@ A pair is 64 bits, ``{outer OID[31:0], inner OID[31:0]}``, with the outer OID
 in the upper half. A beat carries two pairs, the older one in
 ``out_tdata[63:0]``.
 
-=====================  ===============  ============  =========================
-beat                   ``out_tkeep``    ``out_tlast``  data
-=====================  ===============  ============  =========================
-two pairs              ``16'hFFFF``     0 or 1        both halves
-last beat, one pair    ``16'h00FF``     1             ``out_tdata[63:0]``
-job without pairs      ``16'h0000``     1             undefined
-=====================  ===============  ============  =========================
+=====================  ===============  ==============  =========================
+beat                   ``out_tkeep``    ``out_tlast``   data
+=====================  ===============  ==============  =========================
+two pairs              ``16'hFFFF``     0 or 1          both halves
+last beat, one pair    ``16'h00FF``     1               ``out_tdata[63:0]``
+job without pairs      ``16'h0000``     1               undefined
+=====================  ===============  ==============  =========================
 
 Every job ends with exactly one beat with ``out_tlast`` high, and only the
 last beat of a job can carry a single pair. Pair order is the one in

@@ -112,35 +112,35 @@ Data flows from west to east. Ingress writes keys into the key banks, the
 sequencer reads them, the grid compares, the row FIFOs and the merge put the
 matches in order, and the pair buffer and egress send them out.
 
-================  =================================================================
-module            function
-================  =================================================================
-``tja_ingress``   AXI4-Stream slave, two beat registers, four-to-one serialiser,
-                  range filter, bank write control, block lengths
-``tja_keybuf``    one key bank around ``fakeram7_256x32`` (``u_outer0``,
-                  ``u_outer1``, ``u_inner0``, ``u_inner1``)
-``tja_seq``       bank ownership, block pair and pass counters, bank read
-                  addresses, shadow loading, OID base table writes, job start
-                  and end
-``tja_bcast``     inner read register ``key_q`` and shadow bus register, with
-                  their metadata
-``tja_grid``      ``GRID_ROWS`` rows of eight ``tja_cell``, the row output
-                  registers and the metadata delay line
-``tja_cell``      outer key, shadow key, inner key, comparator, match bit
-``tja_rowfifo``   one match FIFO per row with two head registers and registered
-                  almost-full flags
-``tja_merge``     two-pairs-per-cycle selection, stamp tracking, OID base table,
-                  OID rebuild, slot release
-``tja_pairbuf``   pair buffer around two ``fakeregfile_128x64`` (``u_low``,
-                  ``u_high``), job-end flush
-``tja_egress``    AXI4-Stream master with a three-entry output buffer
-``tja_ring``      ring node and configuration registers on ``ring_clk``
-``tja_cdc``       configuration capture, start handshake, status and counter
-                  crossings
-``tja_sync``      two-flop synchroniser
+==================  =================================================================
+module              function
+==================  =================================================================
+``tja_ingress``     AXI4-Stream slave, two beat registers, four-to-one serialiser,
+                    range filter, bank write control, block lengths
+``tja_keybuf``      one key bank around ``fakeram7_256x32`` (``u_outer0``,
+                    ``u_outer1``, ``u_inner0``, ``u_inner1``)
+``tja_seq``         bank ownership, block pair and pass counters, bank read
+                    addresses, shadow loading, OID base table writes, job start
+                    and end
+``tja_bcast``       inner read register ``key_q`` and shadow bus register, with
+                    their metadata
+``tja_grid``        ``GRID_ROWS`` rows of eight ``tja_cell``, the row output
+                    registers and the metadata delay line
+``tja_cell``        outer key, shadow key, inner key, comparator, match bit
+``tja_rowfifo``     one match FIFO per row with two head registers and registered
+                    almost-full flags
+``tja_merge``       two-pairs-per-cycle selection, stamp tracking, OID base table,
+                    OID rebuild, slot release
+``tja_pairbuf``     pair buffer around two ``fakeregfile_128x64`` (``u_low``,
+                    ``u_high``), job-end flush
+``tja_egress``      AXI4-Stream master with a three-entry output buffer
+``tja_ring``        ring node and configuration registers on ``ring_clk``
+``tja_cdc``         configuration capture, start handshake, status and counter
+                    crossings
+``tja_sync``        two-flop synchroniser
 ``tja_reset_sync``  reset synchroniser
 ``tja_clock_gate``  wrapper of an ``ICGx*`` cell
-================  =================================================================
+==================  =================================================================
 
 Ingress
 ~~~~~~~
@@ -522,14 +522,14 @@ scan outputs are tied low and the chains are added by the flow.
 Memories
 --------
 
-========================  =====================  ==================================
-instance                  macro                  role
-========================  =====================  ==================================
-``u_outer0``, ``u_outer1``  ``fakeram7_256x32``  outer key banks, ping-pong
-``u_inner0``, ``u_inner1``  ``fakeram7_256x32``  inner key banks, ping-pong
-``u_pairbuf.u_low``,      ``fakeregfile_128x64``  pair buffer, even and odd pairs
+============================  ======================  ===============================
+instance                      macro                   role
+============================  ======================  ===============================
+``u_outer0``, ``u_outer1``    ``fakeram7_256x32``     outer key banks, ping-pong
+``u_inner0``, ``u_inner1``    ``fakeram7_256x32``     inner key banks, ping-pong
+``u_pairbuf.u_low``,          ``fakeregfile_128x64``  pair buffer, even and odd pairs
 ``u_pairbuf.u_high``
-========================  =====================  ==================================
+============================  ======================  ===============================
 
 The macros have typical views only. Their timing carries a 10% derate, and
 every power and SRAM timing figure is an estimate. Power counts 3 mW for each

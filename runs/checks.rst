@@ -30,8 +30,8 @@ views, manifest        one wrong SHA-256 (the SS model) in a copy  ``FAIL manife
                        (``make check-views-manifest-fail``)
 hold hand-over         8 ps more hold uncertainty on ``core_clk``  ``FAIL hold FF func worst 6.1 ps (the block hands over at
                        (``tests/cases/hold_uncertainty.sdc``)      least 10 ps)``
-merge order            an RTL copy whose stamp counter also steps  ``FAIL test=two_row ERROR: ... merge order: a group of
-(bench checks)         on keys without a match                     stamp cur + 1 is the first pending group (rows
+bench checks           an RTL copy whose stamp counter also steps  ``FAIL test=two_row ERROR: ... merge order: a group of
+                       on keys without a match                     stamp cur + 1 is the first pending group (rows
                        (``make bench-checks-fail``)                000010000, cur 44)``
 =====================  ==========================================  ============================================================
 

@@ -56,23 +56,23 @@ Trunk wire by layer barely moved (M6 1,709 to 1,738 um, M7 1,227 to
 and we did not look further, since the tree was unbalanced before any wire
 was routed.
 
-===========================  ==============  ==============
+============================  ==============  ==============
 figure (sign-off parasitics)  signoff1        close2
-===========================  ==============  ==============
-core_clk latency SS, late    189.8 to 239.3  225.1 to 238.9
-skew SS, all sinks           49.5 ps         13.9 ps
-skew SS, registers only      32.0 ps         13.9 ps
-SRAM clock pins SS           189.8 to 205.6  232.1 to 238.7
-core_clk latency FF, late    126.2 to 158.4  145.7 to 156.7
-skew FF, all sinks           32.1 ps         11.1 ps
-clock buffers                579             520
-setup slack, func SS         +41.2 ps        +43.1 ps
-hold slack, FF               +4.5 ps         +13.5 ps
-hold slack, SS               +30.0 ps        +36.6 ps
-placed cells                 49,972          48,594
-cell area                    9,001 um2       8,923 um2
-SLVT share                   4.7%            5.0%
-===========================  ==============  ==============
+============================  ==============  ==============
+core_clk latency SS, late     189.8 to 239.3  225.1 to 238.9
+skew SS, all sinks            49.5 ps         13.9 ps
+skew SS, registers only       32.0 ps         13.9 ps
+SRAM clock pins SS            189.8 to 205.6  232.1 to 238.7
+core_clk latency FF, late     126.2 to 158.4  145.7 to 156.7
+skew FF, all sinks            32.1 ps         11.1 ps
+clock buffers                 579             520
+setup slack, func SS          +41.2 ps        +43.1 ps
+hold slack, FF                +4.5 ps         +13.5 ps
+hold slack, SS                +30.0 ps        +36.6 ps
+placed cells                  49,972          48,594
+cell area                     9,001 um2       8,923 um2
+SLVT share                    4.7%            5.0%
+============================  ==============  ==============
 
 Hold at FF
 ----------

@@ -18,20 +18,20 @@ runs/signoff.csv. The project's own checks ran on the same layout
     PASS  crossings    7 of 7 items passed
     SIGNOFF PASS pipal_tja: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-==============================  ===========  ===========
-figure                          full1        signoff1
-==============================  ===========  ===========
-setup slack, func SS            +37.1 ps     +41.2 ps
-hold slack, FF                  +5.8 ps      +4.5 ps
-IR drop VDD / VSS               5.75 / 5.81% 1.31 / 0.73%
-DRC markers judged              159          0
-clock latency (sign-off mean)   196 ps       206 ps
-clock skew (sign-off)           17 ps        30 ps
-die                             179.7 x      181.008 x
-                                113.9 um     113.130 um
-placed cells                    50,687       49,972
-power on the workload           62.4 mW      62.4 mW
-==============================  ===========  ===========
+==============================  ============  ============
+figure                          full1         signoff1
+==============================  ============  ============
+setup slack, func SS            +37.1 ps      +41.2 ps
+hold slack, FF                  +5.8 ps       +4.5 ps
+IR drop VDD / VSS               5.75 / 5.81%  1.31 / 0.73%
+DRC markers judged              159           0
+clock latency (sign-off mean)   196 ps        206 ps
+clock skew (sign-off)           17 ps         30 ps
+die                             179.7 x       181.008 x
+                                113.9 um      113.130 um
+placed cells                    50,687        49,972
+power on the workload           62.4 mW       62.4 mW
+==============================  ============  ============
 
 The project's scripts on the same layout:
 
