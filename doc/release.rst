@@ -7,7 +7,8 @@ theta-join grid, four key banks and a two-half pair buffer in a die of
 ``ring_clk``. *Pipal-TJA integration* tells the chip how to place, clock,
 power and constrain it, and *Pipal-TJA interface* describes its ports.
 
-The release commit is built and judged as a whole. ``make signoff`` on a
+The release commit is bd1145d, tagged ``v1.0``, and it is built and judged
+as a whole. ``make signoff`` on a
 clean checkout of it, with an empty build folder, rebuilds the layout from
 the RTL and runs the whole sign-off and the project's own checks (run
 clean1), and ``signoff run signoff/pipal_tja.toml --release`` judges the same
@@ -109,5 +110,5 @@ From a clean checkout, with ``build/`` empty or a link to an empty folder:
 
 The build needs the ``signoff`` command, the four team tools named in the
 repository's tool notes, Verilator, OpenROAD and KLayout, and the ASAP7
-platform under ``$FLOW_HOME``. On eight cores ``make signoff`` takes about
-25 minutes.
+platform under ``$FLOW_HOME``. On eight cores ``make signoff`` took 19
+minutes in run clean1, with another sign-off run sharing the machine.

@@ -12,10 +12,12 @@ core runs at 1.2 GHz on `core_clk`, and a daisy-chained register ring on
 
 ![Routed layout](doc/layout.png)
 
-This is release 1.0 of the block. Its figures come from `make signoff` on a
-clean checkout of the release commit (run `clean1`), and the release run
-of the `signoff` command (`--release`, run `release1`) gave SIGNOFF PASS
-with nothing open. doc/release.rst is the page for chip integration, with
+This is release 1.0 of the block, commit bd1145d (tag `v1.0`). Its figures
+come from `make signoff` on a clean checkout of that commit (run `clean1`),
+and the release run of the `signoff` command on the same layout
+(`--release`, run `release1`) gave SIGNOFF PASS with nothing open. Later
+commits on main add the run records and mend documents; none of them
+touches the RTL, the constraints, the flow or the sign-off configuration. doc/release.rst is the page for chip integration, with
 the commit and the run behind every figure.
 
 ## Targets and results
