@@ -50,6 +50,22 @@ an estimate.
 | power on the workload (estimate) | none | 63.0 mW, 46.6 mW of it in the macros | recorded |
 | hold handed over at FF (project script) | >= 10 ps | 13.5 ps | met |
 
+## Closed for this release
+
+- Clock skew is 13.9 ps at SS (was 49.5 ps). The tree builder had skipped
+  its balancing pass at a 40 ps bound; at 20 ps it balances the gated
+  branches (runs/close2.rst).
+- Hold at FF is +13.5 ps (was +4.5 ps), and the block hands over at least
+  10 ps. Every worst endpoint was a scan hop across two clock gates'
+  branches; the stitcher now keeps each gate's flops together, and hold is
+  repaired to 16 ps.
+- The outline fixed at the RTL freeze is a goal of the limits and passes.
+- The ring clock period is bounded at 12 ns in the interface, and
+  `core_reset` runs at 12 ns as well as 4 ns.
+- The views carry a scan chain description for the tester and a manifest,
+  and the stall's fixed one-cycle path is timed to the key banks' address
+  and enable pins as well.
+
 ## Known limits
 
 These pass, but rest on less than a full check:
