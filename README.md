@@ -17,8 +17,9 @@ come from `make signoff` on a clean checkout of that commit (run `clean1`),
 and the release run of the `signoff` command on the same layout
 (`--release`, run `release1`) gave SIGNOFF PASS with nothing open. Later
 commits on main add the run records and mend documents; none of them
-touches the RTL, the constraints, the flow or the sign-off configuration. doc/release.rst is the page for chip integration, with
-the commit and the run behind every figure.
+touches the RTL, the constraints, the flow or the sign-off configuration.
+doc/release.rst is the page for chip integration, with the commit and the
+run behind every figure.
 
 ## Targets and results
 
