@@ -344,7 +344,9 @@ whole sign-off is run close2.
      - fixed
    * - C4
      - The DRC deck samples 46 of the 228 windows a run.
-     - Eight more draws on the final layout, seeds 4 to 11.
+     - Eight more draws on the final layout, seeds 4 to 11, then eight
+       more, seeds 12 to 19. Together with the default draw they covered
+       181 of the 228 windows.
      - ``signoff run --only drc --seed N`` (run drc_seeds)
      - passes
    * - C5

@@ -77,7 +77,7 @@ Closed since the first signed-off layout
 - Hold at FF is +13.5 ps, up from +4.5 ps. The scan hops that held every
   worst endpoint now stay inside one clock gate's branch, and hold is
   repaired to 16 ps.
-- The DRC deck ran on eight more draws of the final layout, all clean.
+- The DRC deck ran on sixteen more draws of the final layout, all clean.
 - The merge invariant behind the surviving mutant is asserted in every
   bench run.
 - The ring clock period is bounded at 12 ns, and the core reset runs at that
@@ -89,9 +89,10 @@ Known limits
 - The SRAMs have typical views only. Their timing carries a 10% derate in
   both models, and their power is an estimate, so IR and SRAM timing
   figures are estimates.
-- The DRC deck checks 46 of the 228 windows a draw. The nine draws of the
-  final layout (run drc_seeds) together covered 163 windows, and the other
-  65 were not checked on this layout.
+- The DRC deck checks 46 of the 228 windows a draw. The seventeen draws of
+  the final layout (run drc_seeds) together covered 181 windows. Of the 47
+  never drawn, 32 lie over the SRAM columns, and none of them was checked
+  on this layout.
 - One mutant of the first draw survives. Its logic is read only in a state
   that the asserted invariant rules out; the invariant is not proved.
 - Hold at the chip's flat timing was not measured. The block hands over at

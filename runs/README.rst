@@ -18,7 +18,7 @@ signoff1            a9c8388   whole sign-off    +41.2     0       +4.5     0    
 make_signoff1       c1caa17   make signoff      +41.2     0       +4.5     0          0       9,001
 close1              518218f   whole sign-off    +43.1     0       +13.5    0          0       8,923
 close2              43c221b   whole sign-off    +43.1     0       +13.5    0          0       8,923
-drc_seeds           43c221b   DRC, 8 seeds      --        --      --       --         0       --
+drc_seeds           43c221b   DRC, 16 seeds     --        --      --       --         0       --
 release1            bd1145d   release run       +43.1     0       +13.5    0          0       8,923
 clean1              bd1145d   make signoff      +43.1     0       +13.5    0          0       8,923
 ==================  ========  ================  ========  ======  =======  =========  ======  ================

@@ -40,7 +40,7 @@ an estimate.
 | outline | die 1.6 x height, 54% at start; die area <= 20,477.5 um2 | 181.008 x 113.130 um (20,477 um2), 53.9% at floorplan | met |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, supply pins on M9 | met |
 | static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | met |
-| DRC | no rule beyond a stock block's | 0 markers, in the default draw and eight more | met |
+| DRC | no rule beyond a stock block's | 0 markers, in the default draw and sixteen more (181 of 228 windows) | met |
 | LVS, routing | clean | clean, 0 router violations | met |
 | throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 (`FIGURE pair_cycles`, RTL and routed netlist) | met |
 | egress ready half the time | no lost or duplicate pair | 0 lost, 0 duplicate, stall duty 30.81% (RTL and routed netlist) | met |
@@ -75,9 +75,10 @@ These pass, but rest on less than a full check:
   and their power is the specification's 3 and 4 mW plus their Liberty, and
   every IR and SRAM timing figure is an estimate.
 - The DRC deck checks a sample of the die (46 of 228 windows a run). The
-  default draw and seeds 4 to 11 on the final layout found nothing, and
-  together they covered 163 of the 228 windows (run `drc_seeds`). The other
-  65 were not checked on this layout.
+  default draw and seeds 4 to 19 on the final layout found nothing, and
+  together they covered 181 of the 228 windows (run `drc_seeds`). Of the
+  47 never drawn, 32 lie over the SRAM columns, which the deck takes as
+  black boxes; none of the 47 was checked on this layout.
 - One mutant of the first draw survives (the second-bit logic of a group of
   stamp cur + 1 in the merge). The invariant that makes it harmless, that
   such a group is never the first pending group, is asserted in every bench
