@@ -30,6 +30,22 @@ BENCH_CHECKS_DIR ?= build/checks/bench
 bench-checks:
 	$(CHECK_SIMULATOR) scripts/bench_checks --out $(BENCH_CHECKS_DIR)
 
+# Bench checks of the 1.1 revision
+# The patched copy of the sources is made by scripts/eco_source.py and not by a rule here.
+ECO_SRC ?= build/eco/src
+ECO_BENCH_DIR ?= build/checks/eco_bench
+ECO_PATCH ?= eco/ring_period_revision.patch
+
+define need_eco_source
+	@test -f $(ECO_SRC)/design.json || { echo "FAIL $(1): no $(ECO_SRC)/design.json, made by" \
+	  "python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCH)"; exit 1; }
+endef
+
+.PHONY: eco-bench-checks
+eco-bench-checks:
+	$(call need_eco_source,eco-bench-checks)
+	$(CHECK_SIMULATOR) scripts/bench_checks --design $(ECO_SRC)/design.json --out $(ECO_BENCH_DIR)
+
 # Layout checks
 # One laypnr run a check, its log beside the report. A run that stops before its summary line
 # (a crash or the time-out, exit 124) still prints a FAIL line.
@@ -112,3 +128,69 @@ bench-checks-fail:
 
 hold-endpoints-extra:
 	$(call check_layout,hold_endpoints,$(CHECKS_DIR)/hold_endpoints_extra,$(CHECK_DB),tests/cases/hold_uncertainty.sdc)
+
+# Slow ring clock study
+# The 1.0 reset flag lasts 31 core cycles, which a ring_clk of 40 ns never sees and one of 16 ns
+# misses at some reset placements. The 1.0 bench and RTL must fail at 40 ns, the 1.1 bench
+# (given the 1.0 revision byte) on the 1.0 RTL must lose the counter copies at 40 ns at every
+# placement and at 16 ns at the placements below, and the 1.1 bench on the 1.1 RTL must pass
+# every run. Every part runs, and each prints one line a run and its verdict.
+RING_PERIOD_DIR ?= build/checks/ring_period
+RING_PLACEMENTS := 0 1 2 3 4 5 6 7
+RING_LOST_PLACEMENTS := 0 7
+RING_LOST := counter copies lost
+comma := ,
+
+define ring_period_part
+	@mkdir -p $(RING_PERIOD_DIR)/$(1)
+	@echo "== $(1): $(2)"
+	@$(CHECK_SIMULATOR) scripts/bench_checks --out $(RING_PERIOD_DIR)/$(1) $(3) > $(RING_PERIOD_DIR)/$(1)/run.log 2>&1; \
+	status=$$?; \
+	grep -E "^(PASS|FAIL) " $(RING_PERIOD_DIR)/$(1)/run.log; \
+	if [ $$status -ne 0 ] && ! grep -q -E "^FAIL bench_checks:" $(RING_PERIOD_DIR)/$(1)/run.log; then \
+	  echo "FAIL $(1): bench_checks stopped with exit $$status, log $(RING_PERIOD_DIR)/$(1)/run.log"; \
+	  tail -n 5 $(RING_PERIOD_DIR)/$(1)/run.log; \
+	fi; \
+	exit $$status
+endef
+
+.PHONY: ring-period-fault ring-period-1.0 ring-period-1.0-revision ring-period-1.1 ring-period-fault-fail
+ring-period-fault:
+	@status=0; \
+	for part in 1.0 1.0-revision 1.1; do \
+	  $(MAKE) --no-print-directory -f tools/checks.mk ring-period-$$part || status=1; \
+	done; \
+	exit $$status
+
+ring-period-1.0:
+	$(call ring_period_part,bench_1.0,1.0 bench on the 1.0 RTL,\
+	  --run "+test=core_reset +ring_period_ns=40" --expect "test=core_reset$(comma)ring_period_ns=40=BENCH FAIL")
+
+ring-period-1.0-revision:
+	$(call need_eco_source,ring-period-1.0-revision)
+	$(call ring_period_part,bench_1.1_rtl_1.0,1.1 bench with revision 1 on the 1.0 RTL,\
+	  --design $(ECO_SRC)/design.json --rtl-from design.json \
+	  --run "+test=core_reset +revision=1 +ring_period_ns=40" \
+	  $(foreach k,$(RING_PLACEMENTS),--run "+test=core_reset +revision=1 +ring_period_ns=40 +reset_placement=$(k)") \
+	  $(foreach k,$(RING_PLACEMENTS),--run "+test=core_reset +revision=1 +ring_period_ns=16 +reset_placement=$(k)") \
+	  --expect "test=core_reset$(comma)revision=1$(comma)ring_period_ns=40=$(RING_LOST)" \
+	  $(foreach k,$(RING_PLACEMENTS),\
+	    --expect "test=core_reset$(comma)revision=1$(comma)ring_period_ns=40$(comma)reset_placement=$(k)=$(RING_LOST)") \
+	  $(foreach k,$(RING_LOST_PLACEMENTS),\
+	    --expect "test=core_reset$(comma)revision=1$(comma)ring_period_ns=16$(comma)reset_placement=$(k)=$(RING_LOST)"))
+
+ring-period-1.1:
+	$(call need_eco_source,ring-period-1.1)
+	$(call ring_period_part,bench_1.1,1.1 bench on the 1.1 RTL,--design $(ECO_SRC)/design.json \
+	  $(foreach period,4 12 16 40,--run "+test=core_reset +ring_period_ns=$(period)") \
+	  $(foreach k,$(RING_PLACEMENTS),--run "+test=core_reset +ring_period_ns=16 +reset_placement=$(k)"))
+
+# A failure expected from a run that passes must fail the study
+ring-period-fault-fail: FAILING_DIR := $(RING_PERIOD_DIR)/failing
+ring-period-fault-fail:
+	$(call need_eco_source,ring-period-fault-fail)
+	$(call expect_fail,lost_on_1.1,counter copies expected lost on the 1.1 RTL at 16 ns placement 0,^FAIL test=core_reset$(comma)ring_period_ns=16$(comma)reset_placement=0 +passed$(comma) expected,\
+	  $(CHECK_SIMULATOR) scripts/bench_checks --design $(ECO_SRC)/design.json \
+	  --run "+test=core_reset +ring_period_ns=16 +reset_placement=0" \
+	  --expect "test=core_reset$(comma)ring_period_ns=16$(comma)reset_placement=0=$(RING_LOST)" \
+	  --out $(FAILING_DIR)/lost_on_1.1)
