@@ -122,30 +122,38 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
 	@test -s $@
 
 # Hand-off views
-# The abstract and each corner's timing model come from sessions of their own, and the netlist,
-# parasitics, GDS and constraints are copied beside them, each only when its content changed.
-VIEWS_DIR ?= build/views
+# RELEASE picks the layout. Release 1.1 is the ECO in build/eco/flow, written to build/views, and
+# release 1.0 is the main flow's layout, written to build/views_1.0. The abstract and each corner's
+# timing model come from sessions of their own, and the netlist, parasitics, GDS and constraints are
+# copied beside them, each only when its content changed.
+RELEASE ?= 1.1
+ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE must be 1.0 or 1.1, not '$(RELEASE)')
+endif
+VIEWS_FLOW_DIR ?= $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR),build/eco/flow)
+VIEWS_DIR ?= $(if $(filter 1.0,$(RELEASE)),build/views_1.0,build/views)
 VIEWS_THREADS ?= 2
 VIEWS_FILES := pipal_tja.lef pipal_tja_ss.lib pipal_tja_ff.lib pipal_tja.v pipal_tja.spef pipal_tja.gds \
                pipal_tja_func.sdc pipal_tja_shift.sdc pipal_tja_scan.json
-SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+VIEWS_SCAN_REPORT ?= $(VIEWS_FLOW_DIR)/reports/scan_chains.txt
+VIEWS_ENV = FLOW_DIR=$(VIEWS_FLOW_DIR) SDC_FILE=$(FLOW_SDC) VIEWS_DIR=$(VIEWS_DIR)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/MANIFEST.txt
 
-$(VIEWS_DIR)/run/lef.inputs: $(FLOW_DIR)/final.odb FORCE
+$(VIEWS_DIR)/run/lef.inputs: $(VIEWS_FLOW_DIR)/final.odb FORCE
 	$(call flow_stamp,$< flow/settings.tcl flow/views.tcl,$(VIEWS_THREADS) $(LAYPNR_VERSION))
 
-$(VIEWS_DIR)/pipal_tja.lef: private FLOW_ENV += VIEWS_DIR=$(VIEWS_DIR) VIEW=lef
+$(VIEWS_DIR)/pipal_tja.lef: private FLOW_ENV = $(VIEWS_ENV) VIEW=lef
 $(VIEWS_DIR)/pipal_tja.lef: $(VIEWS_DIR)/run/lef.inputs
 	$(call flow_run,flow/views.tcl,$@,$(VIEWS_DIR)/run/lef.log,$(VIEWS_THREADS))
 
 # The corners' digests come from a pattern rule, so make must be told to keep them.
 .PRECIOUS: $(VIEWS_DIR)/run/%.inputs
-$(VIEWS_DIR)/run/%.inputs: $(FLOW_DIR)/final.odb FORCE
-	$(call flow_stamp,$< $(FLOW_DIR)/final.spef $(FLOW_COMMON) flow/views.tcl,$* $(VIEWS_THREADS) $(LAYPNR_VERSION))
+$(VIEWS_DIR)/run/%.inputs: $(VIEWS_FLOW_DIR)/final.odb FORCE
+	$(call flow_stamp,$< $(VIEWS_FLOW_DIR)/final.spef $(FLOW_COMMON) flow/views.tcl,$* $(VIEWS_THREADS) $(LAYPNR_VERSION))
 
-$(VIEWS_DIR)/pipal_tja_ss.lib: private FLOW_ENV += VIEWS_DIR=$(VIEWS_DIR) VIEW=ss
-$(VIEWS_DIR)/pipal_tja_ff.lib: private FLOW_ENV += VIEWS_DIR=$(VIEWS_DIR) VIEW=ff
+$(VIEWS_DIR)/pipal_tja_ss.lib: private FLOW_ENV = $(VIEWS_ENV) VIEW=ss
+$(VIEWS_DIR)/pipal_tja_ff.lib: private FLOW_ENV = $(VIEWS_ENV) VIEW=ff
 $(VIEWS_DIR)/pipal_tja_%.lib: $(VIEWS_DIR)/run/%.inputs
 	$(call flow_run,flow/views.tcl,$@,$(VIEWS_DIR)/run/$*.log,$(VIEWS_THREADS))
 	@grep -h "^views $*:" $(VIEWS_DIR)/run/$*.log
@@ -155,37 +163,38 @@ define views_copy
 	@cmp -s $(1) $@ || { cp $(1) $@.new && mv $@.new $@ && echo "$(1) copied to $@"; }
 endef
 
-$(VIEWS_DIR)/pipal_tja.v: $(FLOW_DIR)/final.v FORCE
+$(VIEWS_DIR)/pipal_tja.v: $(VIEWS_FLOW_DIR)/final.v FORCE
 	$(call views_copy,$<)
 
 # The parasitics are written in the same run as the final database.
-$(VIEWS_DIR)/pipal_tja.spef: $(FLOW_DIR)/final.odb FORCE
-	$(call views_copy,$(FLOW_DIR)/final.spef)
+$(VIEWS_DIR)/pipal_tja.spef: $(VIEWS_FLOW_DIR)/final.odb FORCE
+	$(call views_copy,$(VIEWS_FLOW_DIR)/final.spef)
 
-$(VIEWS_DIR)/pipal_tja.gds: $(FLOW_DIR)/final.gds FORCE
+$(VIEWS_DIR)/pipal_tja.gds: $(VIEWS_FLOW_DIR)/final.gds FORCE
 	$(call views_copy,$<)
 
 $(VIEWS_DIR)/pipal_tja_%.sdc: constraints/%.sdc FORCE
 	$(call views_copy,$<)
 
 # Scan description, traced in the routed netlist and checked against the scan report
-SCAN_DESCRIPTION_INPUTS = $(FLOW_DIR)/final.v $(SCAN_REPORT) constraints/func.sdc constraints/shift.sdc \
+SCAN_DESCRIPTION_INPUTS = $(VIEWS_FLOW_DIR)/final.v $(VIEWS_SCAN_REPORT) constraints/func.sdc constraints/shift.sdc \
                           scripts/scan_description.py scripts/check_common.py
 
-$(VIEWS_DIR)/run/scan.inputs: $(FLOW_DIR)/final.v FORCE
+$(VIEWS_DIR)/run/scan.inputs: $(VIEWS_FLOW_DIR)/final.v FORCE
 	$(call flow_stamp,$(SCAN_DESCRIPTION_INPUTS),$(shell python3 --version))
 
 $(VIEWS_DIR)/pipal_tja_scan.json: $(VIEWS_DIR)/run/scan.inputs
-	python3 scripts/scan_description.py --netlist $(FLOW_DIR)/final.v --scan-report $(SCAN_REPORT) \
+	python3 scripts/scan_description.py --netlist $(VIEWS_FLOW_DIR)/final.v --scan-report $(VIEWS_SCAN_REPORT) \
 	  --shift-sdc constraints/shift.sdc --func-sdc constraints/func.sdc --out $@ || { rm -f $@; exit 1; }
 
 # Manifest
 # It is written on every run, after every other view, so that it names the commit in use.
 $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) FORCE
-	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --out $@ $(VIEWS_FILES)
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --release $(RELEASE) --out $@ $(VIEWS_FILES)
 
 # Views check, and the same check on an abstract with one pin taken out, which must fail on it
-VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --scan-report $(SCAN_REPORT)
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --release $(RELEASE) \
+              --def $(VIEWS_FLOW_DIR)/final.def --scan-report $(VIEWS_SCAN_REPORT)
 
 check-views: views
 	$(VIEWS_CHECK) --out $(VIEWS_DIR)/run/check
@@ -206,7 +215,8 @@ check-views-fail: views
 # Scan description and manifest on broken copies
 # The scan description is written from a scan report with stages 10 and 11 of chain 3 swapped,
 # and checked with stage 500 of chain 7 dropped. The manifest is checked with one wrong digest
-# (the SS model). Each run must fail and name what was broken.
+# (the SS model), without its release line and with the other release named. Each run must fail
+# and name what was broken.
 define views_expect_fail
 	@if $(2) > $(VIEWS_DIR)/run/failing/$(1).log 2>&1; then \
 	  echo "FAIL $(1): the check passed, log $(VIEWS_DIR)/run/failing/$(1).log"; exit 1; \
@@ -221,14 +231,16 @@ check-views-scan-fail: views
 	@mkdir -p $(VIEWS_DIR)/run/failing
 	@awk '/^chain / { chain = $$2 } chain == 3 && NF == 2 && $$1 == 10 { held = $$2; next } \
 	      chain == 3 && NF == 2 && $$1 == 11 { printf "%6d %s\n%6d %s\n", 10, $$2, 11, held; next } { print }' \
-	  $(SCAN_REPORT) > $(VIEWS_DIR)/run/failing/scan_chains_swapped.txt
-	$(call views_expect_fail,scan_swapped,python3 scripts/scan_description.py --netlist $(FLOW_DIR)/final.v \
+	  $(VIEWS_SCAN_REPORT) > $(VIEWS_DIR)/run/failing/scan_chains_swapped.txt
+	$(call views_expect_fail,scan_swapped,python3 scripts/scan_description.py --netlist $(VIEWS_FLOW_DIR)/final.v \
 	  --scan-report $(VIEWS_DIR)/run/failing/scan_chains_swapped.txt \
 	  --out $(VIEWS_DIR)/run/failing/scan_swapped.json,^scan description: chain 3: .* stage 10$$)
 	@awk '/^      "chain": 7,$$/ { chain = 1 } chain && /^        \[500, / { chain = 0; next } { print }' \
 	  $(VIEWS_DIR)/pipal_tja_scan.json > $(VIEWS_DIR)/run/failing/scan_dropped.json
 	$(call views_expect_fail,scan_dropped,$(VIEWS_CHECK) --scan $(VIEWS_DIR)/run/failing/scan_dropped.json \
 	  --out $(VIEWS_DIR)/run/failing/scan_dropped,^FAIL scan chain 7\b)
+
+OTHER_RELEASE = $(if $(filter 1.0,$(RELEASE)),1.1,1.0)
 
 check-views-manifest-fail: views
 	@mkdir -p $(VIEWS_DIR)/run/failing
@@ -237,6 +249,15 @@ check-views-manifest-fail: views
 	$(call views_expect_fail,manifest_bad_digest,$(VIEWS_CHECK) \
 	  --manifest $(VIEWS_DIR)/run/failing/manifest_bad_digest.txt \
 	  --out $(VIEWS_DIR)/run/failing/manifest_bad_digest,^FAIL manifest pipal_tja_ss.lib)
+	@awk '$$1 != "release"' $(VIEWS_DIR)/MANIFEST.txt > $(VIEWS_DIR)/run/failing/manifest_no_release.txt
+	$(call views_expect_fail,manifest_no_release,$(VIEWS_CHECK) \
+	  --manifest $(VIEWS_DIR)/run/failing/manifest_no_release.txt \
+	  --out $(VIEWS_DIR)/run/failing/manifest_no_release,^FAIL manifest release)
+	@awk '$$1 == "release" { $$0 = "release  $(OTHER_RELEASE)" } { print }' \
+	  $(VIEWS_DIR)/MANIFEST.txt > $(VIEWS_DIR)/run/failing/manifest_other_release.txt
+	$(call views_expect_fail,manifest_other_release,$(VIEWS_CHECK) \
+	  --manifest $(VIEWS_DIR)/run/failing/manifest_other_release.txt \
+	  --out $(VIEWS_DIR)/run/failing/manifest_other_release,^FAIL manifest release .*$(OTHER_RELEASE))
 
 # Floorplan check, on the floorplan and on the placed design
 check-floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb
