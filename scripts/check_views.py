@@ -495,7 +495,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_manifest(results, header, rows, folder):
+def check_manifest(results, header, rows, folder, release):
+    named = header.get("release", "")
+    if not named:
+        results.item(False, "manifest release", "none named")
+    elif release and named != release:
+        results.item(False, "manifest release", "%s named, %s asked" % (named, release))
+    else:
+        results.item(True, "manifest release", named)
+
     commit = header.get("commit", "")
     results.item(re.match(r"^[0-9a-f]{40}(-dirty)?$", commit) is not None, "manifest commit", commit or "none named")
 
@@ -530,6 +538,7 @@ def check_manifest(results, header, rows, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views")
+    parser.add_argument("--release")
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def")
     parser.add_argument("--lef")
     parser.add_argument("--netlist")
@@ -643,7 +652,7 @@ def main():
         check_scan(results, description, report, scan_flops, ports, abstract, models, shift, func)
     except (AttributeError, IndexError, KeyError, TypeError) as error:
         results.item(False, "scan description", "%s is not laid out as its format says (%s)" % (paths["scan"], error))
-    check_manifest(results, manifest_header, manifest_rows, args.views)
+    check_manifest(results, manifest_header, manifest_rows, args.views, args.release)
 
     # Figures
     figures = ["", "Figures at %.0f ps slew and %.0f fF load, in ps" % (SLEW_PS, LOAD_FF),

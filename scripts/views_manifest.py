@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the manifest of the hand-off views: size, SHA-256, corner, parasitics and mode of each file."""
+"""Writes the manifest of the hand-off views: release, commit, and the size, SHA-256, corner, parasitics and mode
+of each file."""
 
 import argparse
 import hashlib
@@ -44,6 +45,7 @@ def commit(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views")
+    parser.add_argument("--release", required=True)
     parser.add_argument("--out", default=None)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
@@ -64,7 +66,7 @@ def main():
         rows.append((name, str(os.path.getsize(path)), sha256(path)) + VIEWS[name])
     widths = [max(len(row[column]) for row in rows) for column in range(len(COLUMNS))]
     built_from = commit(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-    lines = ["design  pipal_tja", "commit  %s" % built_from, ""]
+    lines = ["design  pipal_tja", "release  %s" % args.release, "commit  %s" % built_from, ""]
     lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
     text = "\n".join(lines) + "\n"
 
@@ -76,7 +78,7 @@ def main():
         with open(out + ".new", "w") as manifest:
             manifest.write(text)
         os.replace(out + ".new", out)
-    print("manifest: %d views, commit %s, %s" % (len(rows) - 1, built_from, out))
+    print("manifest: %d views, release %s, commit %s, %s" % (len(rows) - 1, args.release, built_from, out))
     return 0 if built_from != "unknown" else 1
 
 
