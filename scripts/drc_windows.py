@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -11,6 +12,8 @@ import klayout.db as db
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"), help="die size in um")
 parser.add_argument("--grid", nargs=2, type=int, default=[19, 12], metavar=("COLUMNS", "ROWS"))
+parser.add_argument("--touched", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                    help="also list the windows that an ECO touched between two DEFs, and which runs drew them")
 parser.add_argument("runs", nargs="+", help="sign-off output folders")
 arguments = parser.parse_args()
 
@@ -18,9 +21,51 @@ width, height = arguments.die
 columns, rows = arguments.grid
 step_x, step_y = width / columns, height / rows
 
+
+# Windows that an ECO touched: the places of every cell that it added or moved, fill aside,
+# and every routing point of every net whose wiring it changed or removed
+def read_def(path):
+    with open(path) as source:
+        text = source.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start = text.index("\nNETS ")
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", text[start:text.index("END NETS", start)], re.M | re.S):
+        nets[match.group(1)] = match.group(2)
+    start = text.index("\nCOMPONENTS ")
+    cells = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)",
+                             text[start:text.index("END COMPONENTS", start)], re.M):
+        cells[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return units, nets, cells
+
+
+def touched_windows(start_def, final_def):
+    units, start_nets, start_cells = read_def(start_def)
+    _, final_nets, final_cells = read_def(final_def)
+    points = []
+    changed = [name for name in final_nets if start_nets.get(name) != final_nets[name]]
+    changed += [name for name in start_nets if name not in final_nets]
+    for name in changed:
+        for wiring in (start_nets.get(name, ""), final_nets.get(name, "")):
+            # RECT offsets are relative to the point before them, so only points count
+            wiring = re.sub(r"RECT \([^)]*\)", "", wiring)
+            for x, y in re.findall(r"\( (-?\d+) (-?\d+)", wiring):
+                points.append((int(x) / units, int(y) / units))
+    for name, (master, x, y) in final_cells.items():
+        if not master.startswith("FILLER") and start_cells.get(name, (None,) + (None, None))[1:] != (x, y):
+            points.append((x / units, y / units))
+    windows = set()
+    for x, y in points:
+        if not (0 <= x <= width and 0 <= y <= height):
+            sys.exit("a point at %.3f %.3f lies off the die" % (x, y))
+        windows.add((min(int(x // step_x), columns - 1), min(int(y // step_y), rows - 1)))
+    return len(changed), windows
+
 # A window's clip of the design's layer 17 (the cells' active area) is centred on its place
 # in the grid, which gives its column and row.
 union = set()
+drawn = {}
 for folder in arguments.runs:
     files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     if not files:
@@ -38,4 +83,14 @@ for folder in arguments.runs:
         sys.exit("%s: %d window layouts but %d places" % (folder, len(files), len(windows)))
     union |= windows
     print("%-40s %3d windows" % (folder, len(windows)))
+    drawn[folder] = windows
 print("together %d of %d windows" % (len(union), columns * rows))
+
+if arguments.touched:
+    net_count, touched = touched_windows(*arguments.touched)
+    print("%d nets changed or removed; %d windows touched" % (net_count, len(touched)))
+    for column, row in sorted(touched):
+        runs = [os.path.basename(folder.rstrip("/")) for folder in arguments.runs if (column, row) in drawn[folder]]
+        print("  x %5.1f-%5.1f y %5.1f-%5.1f  %s" % (column * step_x, (column + 1) * step_x, row * step_y,
+                                                     (row + 1) * step_y, " ".join(runs) if runs else "never drawn"))
+    print("touched and drawn %d of %d" % (len(touched & union), len(touched)))
