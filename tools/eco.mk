@@ -22,7 +22,7 @@ ECO_MACROS := fakeram7_256x32='rd_out\[' fakeregfile_128x64='rdata_out\['
 ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_NETLIST) SDC_FILE=$(FLOW_SDC) ECO_START=$(ECO_START) \
           ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN_REPORT=$(ECO_START_SCAN)
 
-.PHONY: eco-src eco-synth eco-patch eco eco-gds eco-picture
+.PHONY: eco-src eco-synth eco-patch eco eco-gds eco-picture eco-paths
 
 eco-src: $(ECO_SRC)/design.json
 eco-patch: $(ECO_DIR)/patch.tcl
@@ -108,3 +108,14 @@ $(ECO_FLOW_DIR)/layout.png: $(ECO_FLOW_DIR)/layout.inputs
 	FLOW_DIR=$(ECO_FLOW_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(ECO_FLOW_DIR)/layout.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/layout.log; exit 1; }
 	@test -s $@
+
+# Worst paths through the patch, on the ECO layout with the parasitics that CHECK_SPEF names
+eco-paths:
+	@mkdir -p $(ECO_FLOW_DIR)/checks
+	@for mode in func shift; do \
+	  ECO_PATCH=$(ECO_DIR)/patch.tcl CHECK_MODE=$$mode CHECK_DB=$(ECO_FLOW_DIR)/final.odb \
+	    CHECK_OUT=$(ECO_FLOW_DIR)/checks/eco_paths_$$mode $(CHECK_LAYPNR) scripts/eco_paths.tcl \
+	    > $(ECO_FLOW_DIR)/checks/eco_paths_$$mode.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|INFO) " $(ECO_FLOW_DIR)/checks/eco_paths_$$mode.log; \
+	  [ $$status -eq 0 ] || { echo "FAIL eco_paths $$mode: exit $$status, log $(ECO_FLOW_DIR)/checks/eco_paths_$$mode.log"; exit 1; }; \
+	done
