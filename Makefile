@@ -1,20 +1,30 @@
 # Pipal-TJA build: RTL to placement, checks and sign-off
 
 SIGNOFF_CONFIG := signoff/pipal_tja.toml
+ECO_CONFIG := signoff/pipal_tja_eco.toml
 .DEFAULT_GOAL := all
 SIGNOFF_JOBS ?= 8
 
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 
-.PHONY: all bench mutants early test signoff signoff-scripts
+.PHONY: all bench eco-bench mutants early test signoff signoff-scripts signoff-scripts-1.0 signoff-scripts-1.1
 
-all: gds
+# Release 1.0 from the frozen RTL, and release 1.1 as an ECO on its routed database
+all: gds eco-gds
 
 # Testbench on the RTL, through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# The patched testbench and the ring period study need the patched copy
+eco-bench-checks ring-period-fault ring-period-fault-fail: eco-src
+
+# The patched testbench on the patched RTL
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
@@ -27,14 +37,37 @@ early: $(FLOW_DIR)/3_place.def
 test:
 	sh scripts/run_checks.sh
 
-# Whole sign-off of the routed block, then the project's own checks
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja; \
-	status=$$?; $(MAKE) signoff-scripts || status=1; exit $$status
-
-signoff-scripts: gds
+# Whole sign-off of both releases, then the project's own checks on both layouts
+# Each layout's checks read the parasitics of its own sign-off run.
+signoff: gds eco-gds
 	@status=0; \
-	for target in check-floorplan scan-shift reset-state clock-figures fixed-paths hold-endpoints clock-trace; do \
-	  $(MAKE) $$target || { echo "$$target: FAILED"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+SIGNOFF_SCRIPTS := scan-shift reset-state clock-figures fixed-paths hold-endpoints clock-trace
+
+signoff-scripts:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-scripts-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-1.1 || status=1; \
+	exit $$status
+
+signoff-scripts-1.0: gds
+	@status=0; \
+	for target in check-floorplan $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_SPEF=build/signoff/pipal_tja/parasitics \
+	    || { echo "release 1.0 $$target: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-scripts-1.1: eco-gds
+	@status=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_SPEF=build/signoff/pipal_tja_eco/parasitics \
+	    CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.txt \
+	    CHECK_DB=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks \
+	    || { echo "release 1.1 $$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status

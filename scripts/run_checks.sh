@@ -23,6 +23,10 @@ step() {
 step bench_and_mutants make mutants
 step bench_checks make bench-checks
 step bench_checks_fail make bench-checks-fail
+step eco_bench make eco-bench
+step eco_bench_checks make eco-bench-checks
+step ring_period_fault make ring-period-fault
+step ring_period_fault_fail make ring-period-fault-fail
 step synthesis make synth
 step placement make place
 step floorplan_check make check-floorplan
