@@ -20,9 +20,11 @@ scan-shift:
 	$(CHECK_SIMULATOR) scripts/scan_shift --netlist $(CHECK_NETLIST) --scan-report $(SCAN_REPORT) \
 	  --out $(CHECKS_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
 
+CHECK_DESIGN ?= design.json
+
 reset-state:
-	$(CHECK_SIMULATOR) scripts/reset_state --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/reset_state \
-	  --timeout $(CHECK_TIMEOUT)
+	$(CHECK_SIMULATOR) scripts/reset_state --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
+	  --out $(CHECKS_DIR)/reset_state --timeout $(CHECK_TIMEOUT)
 
 # Bench runs with the checkers bound into the RTL
 BENCH_CHECKS_DIR ?= build/checks/bench
