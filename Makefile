@@ -64,10 +64,10 @@ signoff-scripts-1.0: gds
 
 signoff-scripts-1.1: eco-gds
 	@status=0; \
-	for target in $(SIGNOFF_SCRIPTS); do \
+	for target in $(SIGNOFF_SCRIPTS) eco-paths; do \
 	  $(MAKE) --no-print-directory $$target CHECK_SPEF=build/signoff/pipal_tja_eco/parasitics \
 	    CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.txt \
-	    CHECK_DB=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks \
+	    CHECK_DB=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks CHECK_DESIGN=$(ECO_SRC)/design.json \
 	    || { echo "release 1.1 $$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status
