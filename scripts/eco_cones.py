@@ -374,7 +374,7 @@ class Design:
             yield ("port", port), port
 
     def cone(self, net, reusable):
-        """Combinational cells behind a net, up to the leaves and the nets that can be reused."""
+        """Combinational cells behind a net, up to the leaves and the nets that reusable() takes."""
         cells = []
         seen = set()
         stack = [net]
@@ -382,7 +382,7 @@ class Design:
             current = stack.pop()
             if current in seen or self.leaf_identity(current) is not None:
                 continue
-            if current != net and self.shape(current) in reusable:
+            if current != net and reusable(current):
                 continue
             seen.add(current)
             _, name, _ = self.driver[current]
@@ -536,27 +536,57 @@ def main():
     changed.sort()
 
     # Cones
-    # A net inside a new cone whose shape an old net has carries the same
-    # function, so the copy stops there and takes the old net, found in the
-    # routed database by its driver. This keeps shared logic such as the
-    # reset's inverter from being built twice.
-    # Only a driver that the routed netlist still has can serve, since the
-    # layout's repair removes or replaces some cells of the synthesis netlist.
-    with open(arguments.routed) as source:
-        routed_cells = set(name.lstrip("\\") for name in
-                           re.findall(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", source.read(), re.M))
-    reusable = {}
-    for net, driver in old.driver.items():
-        if driver[0] == "cell" and not old.is_boundary(driver[1]) and old.leaf_identity(net) is None \
-                and driver[1] in routed_cells:
-            reusable.setdefault(old.shape(net), driver[1:])
-    copied = []
-    for identity, net in changed:
-        for name in new.cone(net, reusable):
-            if name not in copied:
-                copied.append(name)
+    # A net inside a new cone that carries the same function as a net of the
+    # routed database is taken from there, so that shared logic such as the
+    # reset's inverters is not built twice. Equal words on random inputs make
+    # a candidate, and the solver must prove it equal before the copy stops
+    # there. The routed netlist is the one to match, because the layout's
+    # repair moves inverters and buffers and can leave a net of the synthesis
+    # netlist with another function under the same name.
+    routed = Design(Netlist(arguments.routed), cells, macros)
+    by_word = {}
+    for net, driver in routed.driver.items():
+        if driver[0] == "cell" and not routed.is_boundary(driver[1]) and routed.leaf_identity(net) is None:
+            by_word.setdefault(routed.word(net, mask), net)
+    proved_cuts = {}
+    refused_cuts = set()
+    while True:
+        candidates = {}
+
+        def cut(net):
+            if net in proved_cuts:
+                return True
+            if net in refused_cuts:
+                return False
+            routed_net = by_word.get(new.word(net, mask))
+            if routed_net is not None:
+                candidates[net] = routed_net
+            return False
+
+        copied = []
+        for identity, net in changed:
+            for name in new.cone(net, cut):
+                if name not in copied:
+                    copied.append(name)
+        if not candidates:
+            break
+        pairs = [(net, net, routed_net) for net, routed_net in sorted(candidates.items())]
+        verdicts = prove_equal(routed, new, pairs, arguments.solver, arguments.solver_timeout, arguments.jobs)
+        for (net, _, routed_net), verdict in zip(pairs, verdicts):
+            if verdict == "unsat":
+                proved_cuts[net] = routed_net
+            else:
+                refused_cuts.add(net)
     copied.sort()
     copied_set = set(copied)
+
+    # The routed cells behind the changed roots, which bound what the layout
+    # stage can sweep once the roots leave their old cones
+    routed_roots = dict(routed.roots())
+    old_cone_cells = set()
+    for identity, net in changed:
+        if identity in routed_roots:
+            old_cone_cells.update(routed.cone(routed_roots[identity], lambda current: False))
 
     # Nets inside the copy get new names; nets at its edge are leaves,
     # found in the routed database by their driver.
@@ -565,9 +595,9 @@ def main():
     def reference(net):
         identity = new.leaf_identity(net)
         if identity is None:
-            if new.driver[net][1] not in copied_set and new.shape(net) in reusable:
+            if new.driver[net][1] not in copied_set and net in proved_cuts:
                 reused.add(net)
-                return ["driver"] + list(reusable[new.shape(net)])
+                return ["driver"] + list(routed.driver[proved_cuts[net]][1:])
             return ["net", arguments.prefix + net]
         if identity[0] == "boundary":
             return ["pin", old_boundary.get(identity[1], new_boundary[identity[1]]), identity[2]]
@@ -652,7 +682,9 @@ def main():
         report.write("changed roots %d\n" % len(changed))
         for identity, net in changed:
             report.write("  %s\n" % "/".join(str(part) for part in identity[1:]))
-        report.write("old nets taken into the copy %d\n" % len(reused))
+        report.write("routed nets taken into the copy %d (candidates the solver refused: %d)\n"
+                     % (len(reused), len(refused_cuts)))
+        report.write("routed cells behind the changed roots, the most that can be swept: %d\n" % len(old_cone_cells))
         report.write("cells copied %d\n" % len(copied))
         for master in sorted(masters):
             report.write("  %-28s %4d\n" % (master, masters[master]))
