@@ -531,6 +531,9 @@ foreach net [$block getNets] {
 set_dont_touch [get_cells $fenced_cells]
 set_dont_touch [get_nets $fenced_nets]
 
+# The repair legalizes the cells that it resizes, which would push the start
+# cells aside, so they are locked from here until the placement below.
+lock_start_cells
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
@@ -575,7 +578,6 @@ foreach inst $moved_cells {
     touch [$iterm getNet]
   }
 }
-lock_start_cells
 foreach inst $moved_cells {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setPlacementStatus PLACED
