@@ -8,9 +8,16 @@ owner what the block needs from its surroundings. The ports and the ring
 protocol are described in *Pipal-TJA interface*, and the reasons behind the
 budgets in *Pipal-TJA specification*, section Timing budgets.
 
-Measured figures come from the layout of release 1.0 (commit and run in
-*Pipal-TJA release 1.0*) and from the views written from it. The LEF that
-``make views`` writes is always the authority.
+Release 1.1 is an ECO on the routed layout of release 1.0. It lengthens the
+core's reset flag, so that the ring may run as slowly as 25 MHz, and sets the
+revision byte of ``ID`` to ``8'h02``. Measured figures come from the layout of
+release 1.1 (run eco1, commits and runs in *Pipal-TJA releases*) and from the
+views written from it. The ECO kept pins, outline, placement, the clock tree
+and the supply layers of release 1.0, so every figure here is that of release
+1.0 unless the text says otherwise. ``make views`` writes the views of release
+1.1 into ``build/views``, and with ``RELEASE=1.0`` those of release 1.0 into
+``build/views_1.0``. The LEF that ``make views`` writes is always the
+authority.
 
 Views
 -----
@@ -36,8 +43,8 @@ file                        content
                             parasitics, mode and the commit that built it
 ==========================  =====================================================
 
-The manifest starts with the design name and the commit that ran ``make
-views``, marked ``-dirty`` when tracked files had changes. Its corner column
+The manifest starts with the design name, the release and the commit that ran
+``make views``, marked ``-dirty`` when tracked files had changes. Its corner column
 reads ``SS`` or ``FF`` for the timing models, ``all`` for the parasitics and
 the constraints, which serve both corners, and ``none`` for the layout, the
 abstract, the netlist and the scan description. The views check compares
@@ -124,7 +131,7 @@ point of every strap held at the supply. Its limit is 3% on each rail, and the
 drop in the chip's grid above the block comes on top of that, so the chip
 must budget its own share separately.
 
-On the layout of run close2, sign-off measured 1.31% on VDD and 0.73% on
+On the layout of run eco1, sign-off measured 1.31% on VDD and 0.73% on
 VSS, both at the lower pair buffer macro. The same run gave 63.0 mW on the
 workload, 46.6 mW of it in the SRAMs (an estimate, see below).
 
@@ -134,21 +141,24 @@ Clocks
 ``core_clk`` is half of the channel's 2.4 GHz clock. It comes from the
 channel clock divider, which stands next to the block's southeast corner where
 the ``core_clk`` pin is. All four copies run their rings on the same
-``ring_clk``, which is asynchronous to ``core_clk``.
+``ring_clk``, which is asynchronous to ``core_clk``. It is signed off at
+250 MHz and may run down to 25 MHz (section Ring clock period).
 
-============  ============  ===========  ======================  =========  ========
-clock         frequency     uncertainty  insertion, SS (late)    skew, SS   sinks
-                            (setup,
-                            hold)
-============  ============  ===========  ======================  =========  ========
-``core_clk``  1.2 GHz       25, 10 ps    225.1 to 238.9 ps       13.9 ps    15,082
+============  ==============  ===========  ======================  =========  ========
+clock         frequency       uncertainty  insertion, SS (late)    skew, SS   sinks
+                              (setup,
+                              hold)
+============  ==============  ===========  ======================  =========  ========
+``core_clk``  1.2 GHz         25, 10 ps    225.0 to 238.9 ps       13.9 ps    15,084
               (833.333 ps)
-``ring_clk``  250 MHz       120, 10 ps   144.5 to 147.1 ps       2.6 ps     392
-============  ============  ===========  ======================  =========  ========
+``ring_clk``  250 MHz         120, 10 ps   144.5 to 147.1 ps       2.6 ps     392
+              (4 ns), down
+              to 25 MHz
+============  ==============  ===========  ======================  =========  ========
 
 The ``core_clk`` figures are late arrivals with the block's 5% derate, from
 the clock pin to every register and SRAM clock pin, read by ``make
-clock-trace`` on sign-off's parasitics of run close2. At FF the same tree
+clock-trace`` on sign-off's parasitics of run eco1. At FF the same tree
 spans 145.7 to 156.7 ps (11.1 ps). The ``ring_clk`` figures come from the
 flow's own report on its extraction (``reports/final_timing.txt``). Sign-off
 reads a mean arrival at the registers of 212.6 ps at SS and 140.3 ps at FF
@@ -165,7 +175,7 @@ Hold margin
 
 The block hands over at least 10 ps of hold slack at FF in both modes, and
 ``make hold-endpoints`` fails below that. On sign-off's FF parasitics of run
-close2 the worst hold slack is 13.5 ps in func and in shift, with FF alone
+eco1 the worst hold slack is 13.5 ps in func and in shift, with FF alone
 loaded. The kit has one set of extraction rules, so the same parasitics
 serve SS and FF, and the margin is against those. The ten worst endpoints are
 nine scan hops and one key bank data pin (14.1 ps), and the worst
@@ -238,7 +248,39 @@ The models hold every arc. On the views of the release layout, the views
 check found the egress output nearest between the corners to be
 ``out_tdata[94]``, with 348.6 ps of clock to output at SS and 203.4 ps at FF,
 and minimum periods of 797.1 ps (SS) and 443.3 ps (FF) on ``core_clk`` and
-916.8 ps and 513.2 ps on ``ring_clk``.
+917.1 ps and 513.3 ps on ``ring_clk`` (916.8 and 513.2 ps in release 1.0).
+
+Ring clock period
+-----------------
+
+The ``ring_clk`` period must lie between 4 and 40 ns (250 to 25 MHz), so the
+chip can run the ring from a slow reference clock, for example during
+bring-up. Every cycle must stay in that range, also while the chip slows or
+divides the clock, so a clock switch or divider must not put out a shorter or
+a longer cycle while it changes over. Beyond 53.7 ns the ring can miss a core
+reset of a few core cycles and clear its counter copies.
+*Pipal-TJA interface*, section Resets, derives that limit and the rule's
+margin, and its section Latency across the clocks gives the latency of every
+crossing at 4 and at 40 ns. Release 1.0 allowed 12 ns at most.
+
+Timing is signed off at 4 ns only, and the slower periods need no check of
+their own. Every path inside the ring domain runs from one rising edge of
+``ring_clk`` to the next, with no exception in the constraints, so its setup
+slack only grows at a longer period and its hold check does not depend on the
+period. The crossings are bounded by ``set_max_delay`` of one ``core_clk``
+period (833.333 ps, with ``-ignore_clock_latency``) in both directions, and
+their hold is cut by ``set_false_path -hold``, so no figure of theirs involves
+the ring period. The reset pins have the same 833 ps bound. Only the length of
+the core's reset flag depends on the ring period, and that is a count of core
+cycles, derived in *Pipal-TJA interface*, section Resets.
+
+The functional constraints give the ring port budgets as absolute delays,
+3.4 ns outside an input and 1.8 ns outside an output, written for a 4 ns
+clock. A chip that holds them meets the block at every allowed period. The block's own share of a port path does not change with the
+period, so at a period T the chip may instead take up to T - 0.6 ns outside an
+input and T - 2.2 ns outside an output, counting 120 ps of uncertainty as the
+block does, and the wire between two copies may take up to T - 2.7 ns (1.3 ns
+at 4 ns, 37.3 ns at 40 ns). The minimum delays stay 0.
 
 Resets
 ------
@@ -247,13 +289,7 @@ Resets
 acts on its own domain alone. Each is synchronised by two flops in its domain,
 so the domain's clock must run while the pin is low, and the pin must stay low
 for at least four cycles of that clock (3.3 ns for the core, and 16 ns for the
-ring at 250 MHz).
-
-``ring_clk`` may run slower than 250 MHz, but its period must never exceed
-12 ns, also while the chip slows or divides it. At a longer period the ring
-can miss a core reset of a few core cycles and clear its counter copies.
-*Pipal-TJA interface*, section Resets, derives the limit. With a 12 ns ring
-clock a ring reset lasts at least 48 ns.
+ring at 250 MHz or 160 ns at 25 MHz).
 
 The DMA that feeds ``in_*`` must be reset together with the core, and it must
 not send the rest of a job that a core reset has cut. The configuration
@@ -267,14 +303,16 @@ Scan
 mode       ``scan_en``  ``scan_mode``  clocks
 =========  ===========  =============  ===============================
 func       0            0              ``core_clk`` 1.2 GHz,
-                                       ``ring_clk`` 250 MHz
+                                       ``ring_clk`` 25 to 250 MHz
 shift      1            1              both at 200 MHz
 =========  ===========  =============  ===============================
 
 The chip must hold both pins at 0 in normal operation. The block has 16
 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 run on
-``core_clk`` and hold 1,004 or 1,005 flops each, and chain 15 runs on
-``ring_clk`` with 392 flops (15,466 flops in all). Every stage inverts, so a
+``core_clk`` and hold 1,004 to 1,007 flops each, and chain 15 runs on
+``ring_clk`` with 392 flops (15,468 flops in all). The ECO put its two new
+registers into chain 10, which holds 1,007 flops in release 1.1 and 1,005 in
+release 1.0. Every stage inverts, so a
 chain of odd length returns the shifted pattern inverted: chains 1 to 14 do,
 and chains 0 and 15 do not. The stitcher keeps the flops behind one clock gate
 together in a chain, so most hops stay inside one branch of the tree.

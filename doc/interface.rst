@@ -4,7 +4,8 @@ Pipal-TJA interface
 This is what the integration and the testbench see of ``pipal_tja``: its
 ports, the ring's frames and registers, a job from start to end, and the
 outcome wherever two requests meet on one resource or a reset cuts a transfer.
-Times are in cycles of the clock named.
+Times are in cycles of the clock named. The text describes release 1.1 and
+says where release 1.0 differs.
 
 Ports
 -----
@@ -14,7 +15,7 @@ port                   dir  width  clock       function
 =====================  ===  =====  ==========  ==============================================
 ``core_clk``           in   1      --          core clock, 1.2 GHz
 ``core_rst_n``         in   1      async       core domain reset, active low
-``ring_clk``           in   1      --          ring clock, 250 MHz
+``ring_clk``           in   1      --          ring clock, 25 to 250 MHz
 ``ring_rst_n``         in   1      async       ring domain reset, active low
 ``in_tvalid``          in   1      core_clk    ingress beat valid
 ``in_tready``          out  1      core_clk    ingress beat accepted
@@ -158,7 +159,8 @@ address  name             access  content
                                   of the last finished job
 0x0B     ``STALL_COUNT``  R       cycles of the last finished job in which the
                                   global stall was asserted
-0x0C     ``ID``           R       ``{8'h54, 8'h4A, GRID_ROWS[7:0], 8'h01}``
+0x0C     ``ID``           R       ``{8'h54, 8'h4A, GRID_ROWS[7:0], REVISION}``,
+                                  fields below
 =======  ===============  ======  ==============================================
 
 ``OP`` codes: 0 EQ, 1 NE, 2 LT, 3 LE, 4 GT, 5 GE; the predicate is
@@ -168,6 +170,17 @@ and filter bounds as two's-complement numbers.
 The configuration registers (0x02 to 0x08) are not reset by either reset.
 They hold no defined value at power-up, so the host writes all of them before
 the first start.
+
+``ID`` fields:
+
+=====  ======================================================================
+bits   content
+=====  ======================================================================
+31:24  ``8'h54`` (ASCII ``T``)
+23:16  ``8'h4A`` (ASCII ``J``)
+15:8   ``GRID_ROWS``, the rows of the grid (9 in the released macro)
+7:0    ``REVISION``, ``8'h02`` in release 1.1 and ``8'h01`` in release 1.0
+=====  ======================================================================
 
 ``STATUS`` bits:
 
@@ -183,9 +196,9 @@ bit  name                 meaning
 ===  ===================  ======================================================
 
 ``BUSY``, ``DONE``, ``STREAM_ERROR`` and ``CORE_IN_RESET`` cross from the core
-domain, so they follow the core's state by a few ``ring_clk`` cycles. After a
-job's last beat has been transferred, ``DONE`` reads 1 within 8 ``ring_clk``
-cycles and the counters hold the job's figures within 12.
+domain one bit each, so they follow the core's state by up to two ``ring_clk``
+cycles and one ``core_clk`` cycle. Section Latency across the clocks gives
+the bounds.
 
 Running a job
 -------------
@@ -221,6 +234,61 @@ last pair of a job                             held until the job end is known, 
                                                with ``out_tlast``
 =============================================  ================================================
 
+Latency across the clocks
+-------------------------
+
+``ring_clk`` may run at any period from 4 ns (250 MHz) to 40 ns (25 MHz), so a
+chip can clock the ring from a slow reference, for example during bring-up.
+Every cycle must lie in that range, also while the chip slows or divides the
+clock. The upper bound comes from short core resets and is derived in section
+Resets, with the bound of release 1.0. Timing is signed off at 4 ns, and
+*Pipal-TJA integration*, section Ring clock period, explains why that covers
+the slower clocks.
+
+Every signal that crosses between the clocks enters a two-flop synchroniser
+(``tja_sync``), or is held still while a synchronised signal enables its
+capture. The wire of a crossing takes at most one ``core_clk`` period
+(833 ps), and the receiving side sees a change at the second edge of its own
+clock after the change arrives. The table bounds each step from the edge that
+starts it, leaving out the flops' apertures of a few tens of ps. The core's
+share is a fixed number of ``core_clk`` cycles, so every bound stays the same
+or shrinks in ``ring_clk`` cycles as the ring period grows.
+
+================================  ==========================================  =========================  =======  ========
+from                              until                                       at most                    at 4 ns  at 40 ns
+================================  ==========================================  =========================  =======  ========
+``START`` executed by the ring    the core captures the configuration and     4 ``core_clk`` cycles      3.3 ns   3.3 ns
+                                  starts the job
+``START`` executed by the ring    ``BUSY`` reads 1                            2 ``ring_clk`` and         12.2 ns  84.2 ns
+                                                                              5 ``core_clk`` cycles
+``START`` executed by the ring    ``START_PENDING`` reads 0                   5 ``ring_clk`` and         28.3 ns  208.3 ns
+                                                                              10 ``core_clk`` cycles
+a status bit changes in the core  the ring reads the new value                2 ``ring_clk`` and         8.8 ns   80.8 ns
+                                                                              1 ``core_clk`` cycle
+last beat of a job transferred    ``BUSY`` reads 0 and ``DONE`` 1             2 ``ring_clk`` and         9.7 ns   81.7 ns
+                                                                              2 ``core_clk`` cycles
+last beat of a job transferred    the counter copies hold the job's figures   4 ``ring_clk`` and         17.7 ns  161.7 ns
+                                                                              2 ``core_clk`` cycles
+last beat of a job transferred    a ``START`` pending behind the job starts   4 ``ring_clk`` and         21.0 ns  165.0 ns
+                                  the next one                                6 ``core_clk`` cycles
+the core takes a reset            ``CORE_RESET_SEEN`` reads 1                 3 ``ring_clk`` and         12.8 ns  120.8 ns
+                                                                              1 ``core_clk`` cycle
+================================  ==========================================  =========================  =======  ========
+
+The first row holds when the core is idle. A ``START`` written during a job
+stays pending until the ring has taken that job's counters, because the core
+starts a job only once the copy is done, so the next job follows the last
+beat by up to 21 ns at 4 ns and 165 ns (198 ``core_clk`` cycles) at 40 ns.
+Counted in ``ring_clk`` cycles from the last beat, ``DONE`` reads 1 within 3
+and the counters hold the job's figures within 5, at every period from 4 to
+40 ns.
+
+The configuration is captured correctly at any ring period, because writes to
+it are refused from the ``START`` write until ``START_PENDING`` reads 0. What
+the ring keeps across a core reset depends on the period through the length of
+the core's reset flag, and what it does after its own reset is counted in
+``ring_clk`` cycles alone (section Resets).
+
 Resets
 ------
 
@@ -230,20 +298,26 @@ sees the pin low, so registers take the reset at the third edge, and releases
 it in the same way after the pin rises. The clock must run throughout, and the
 pin must stay low for at least four cycles of that clock.
 
-The ``ring_clk`` period must be 12 ns or less (83.3 MHz or more), or the ring
-can miss a short core reset. The core keeps its reset flag high for 31 core
-cycles after its reset ends. A four-cycle pulse on ``core_rst_n`` is seen low
-on at least three ``core_clk`` edges, even when both of its ends fall in the
-aperture of the synchroniser's first flop, so the flag lasts at least 34 core
-cycles, 28.3 ns. The ring takes the cleared snapshot toggle without copying
-the counters only while it sees the flag, so it must still sample the flag one
-``ring_clk`` edge after the toggle has passed its synchroniser. That edge
-comes at most two ring periods after the toggle arrives, and the toggle may
-arrive up to one core period (833 ps, the budget of a crossing) after the
-flag. With about 50 ps for the apertures of the two capture flops, the flag
-must outlast two ring periods by 0.9 ns, which holds up to a period of
-13.7 ns. The 12 ns rule keeps 1.7 ns of margin. Beyond the limit a short core
-reset can leave ``PAIR_COUNT`` and the other counter copies at 0.
+The ``ring_clk`` period must not exceed 40 ns, or the ring can miss a short
+core reset. The core keeps its reset flag high for 127 core cycles after its
+reset ends (``reset_hold`` in ``tja_cdc``). A four-cycle pulse on
+``core_rst_n`` is seen low on at least three ``core_clk`` edges, even when both
+of its ends fall in the aperture of the synchroniser's first flop, so the flag
+lasts at least 130 core cycles, 108.3 ns. The ring takes the cleared snapshot
+toggle without copying the counters only while it sees the flag, so it must
+still sample the flag one ``ring_clk`` edge after the edge that captures the
+toggle. That edge comes at most two ring periods after the toggle arrives, and
+the toggle may arrive up to one core period (833 ps, the budget of a crossing)
+after the flag. With about 50 ps for the apertures of the two capture flops,
+the flag must outlast two ring periods by 0.9 ns, which holds up to a period
+of (108.3 - 0.9) / 2 = 53.7 ns. The 40 ns rule keeps 13.7 ns of margin.
+Beyond the limit a short core reset can leave ``PAIR_COUNT`` and the other
+counter copies at 0. ``CORE_RESET_SEEN`` needs less, since the flag only has to
+span one ``ring_clk`` edge, which holds up to a period of about 108 ns.
+
+Release 1.0 stretched the flag by 31 core cycles (a 5-bit ``reset_hold``), so
+its flag lasted at least 34 core cycles (28.3 ns). The same reasoning gave a
+limit of 13.7 ns, and the ``ring_clk`` period was bounded at 12 ns (83.3 MHz).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -262,12 +336,25 @@ DMA                          must be reset with the core and must not send the r
 ring                         keeps running; ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1,
                              ``BUSY`` and ``DONE`` read 0, counter copies keep their values;
                              after a reset of a few core cycles ``CORE_IN_RESET`` is 1 for
-                             only about 29 ns (7 ``ring_clk`` cycles at 250 MHz), so only
-                             ``CORE_RESET_SEEN`` is sure to be seen
+                             only about 109 ns (27 ``ring_clk`` cycles at 250 MHz, 2 or 3 at
+                             25 MHz), so only ``CORE_RESET_SEEN`` is sure to be seen; in
+                             release 1.0 this was about 29 ns (7 cycles at 250 MHz)
 pending ``START``            dropped, never started; ``START_PENDING`` clears
+``START`` during the flag    dropped in the same way if the core has not armed yet, see below
 first cycle after reset      ``in_tvalid`` high is not taken (no job runs); a ``START``
-                             written after the reset runs a normal job
+                             executed once ``CORE_IN_RESET`` reads 0 runs a normal job
 ===========================  =================================================================
+
+After a core reset the core echoes every start request as its acknowledge,
+without starting a job, until it arms. It arms one core cycle after its flag
+falls, 129 core cycles after its reset ends (33 in release 1.0), provided the
+request is low. A ``START`` that the ring executes while it still reads
+``CORE_IN_RESET`` as 1 is therefore dropped like a pending one, unless the core
+has armed in the flag's last ``ring_clk`` cycles, in which case it runs. Either
+way ``CORE_RESET_SEEN`` still reads 1 after it. Once ``START_PENDING`` reads 0,
+``BUSY`` and ``DONE`` at 0 with ``CORE_RESET_SEEN`` at 1 tell the host that the
+``START`` was dropped and must be written again. In release 1.1 this window is
+about 109 ns long, against about 29 ns in release 1.0.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -283,7 +370,10 @@ after the reset              bytes are dropped up to a byte with ``ring_in_first
                              offered in the first cycle after the reset is taken once
                              ``ring_in_ready`` rises, and executed
 configuration registers      keep their values
-counter copies               read 0 until the next job end
+counter copies               read 0 until the next job end; for 3 ``ring_clk`` cycles after
+                             the reset the ring takes the snapshot toggle without a copy,
+                             which covers the toggle's own synchroniser, so a job end that
+                             reaches the ring after the reset is copied as usual
 running job                  continues with its captured configuration; both streams go on
 start request                dropped if the core has not sampled it; otherwise the job runs
 ===========================  =================================================================

@@ -440,11 +440,11 @@ stable.
 A start written while a job runs stays pending and is taken when the job ends.
 
 After a core reset the core is not armed. It echoes the request as its
-acknowledge without starting, and arms once it sees the request low, so a
-start that was pending across a core reset is dropped and is never taken
-twice. A ring reset drops the request; a start that the core had already
-sampled runs with the configuration written before the reset, because that
-configuration is not reset.
+acknowledge without starting, and arms once it sees the request low after its
+reset flag has fallen, so a start that was pending across a core reset is
+dropped and is never taken twice. A ring reset drops the request; a start
+that the core had already sampled runs with the configuration written before
+the reset, because that configuration is not reset.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -452,9 +452,10 @@ Status and counters
 ``BUSY``, ``DONE``, ``STREAM_ERROR`` and the core's reset state cross into the
 ring domain one bit each through ``tja_sync``. A core reset can be as short as
 four core cycles, less than one ring cycle, so the core stretches its reset
-flag by 31 core cycles before it crosses. The stretch covers ring periods up
-to 13.7 ns, and the interface allows 12 ns at most (*Pipal-TJA interface*,
-section Resets). The counters ``PAIR_COUNT``,
+flag by 127 core cycles before it crosses. The stretch covers ring periods up
+to 53.7 ns, and the interface allows 40 ns at most (*Pipal-TJA interface*,
+section Resets). Release 1.0 stretched the flag by 31 core cycles, which
+covered 13.7 ns, and allowed 12 ns. The counters ``PAIR_COUNT``,
 ``CYCLE_COUNT`` and ``STALL_COUNT`` run in the core domain while a job runs
 and are held when it ends. At the end of a job the core toggles a snapshot
 flag, and the ring copies the counters when it sees the synchronised toggle
