@@ -207,7 +207,8 @@ Faults found during implementation
 
 These were found while the RTL, the testbench and the layout were written,
 by reasoning or by the project's own checks, and are fixed or open as the
-last column says.
+last column says. D8 is fixed in release 1.1, and release 1.0 keeps the
+fault together with its 12 ns rule.
 
 .. list-table::
    :header-rows: 1
@@ -243,14 +244,16 @@ last column says.
      - serious
      - A core reset of four core cycles is shorter than one ring cycle, so
        the ring can miss it.
-     - The core stretches its reset flag by 31 core cycles before it
-       crosses. That holds for ring periods up to 13.7 ns, and the ring
-       period is limited to 12 ns (*Pipal-TJA interface*, section Resets).
+     - The core stretches its reset flag by 127 core cycles before it
+       crosses. That holds for ring periods up to 53.7 ns, and the ring
+       period is limited to 40 ns (*Pipal-TJA interface*, section Resets).
+       Release 1.0 stretched it by 31 core cycles, which held up to
+       13.7 ns, and limited the period to 12 ns.
      - ``test=core_reset`` (four-cycle resets at eight phases against
        ``ring_clk``; it fails on a copy of the RTL without the stretch),
-       ``+test=core_reset +ring_period_ns=12`` (the same at the longest
-       allowed ring period; a scratch run at 20 ns read ``PAIR_COUNT`` 0
-       after the first short reset)
+       ``+test=core_reset +ring_period_ns=12``, and at 16 and 40 ns in the
+       1.1 bench (see D8); on release 1.0 a scratch run at 20 ns read
+       ``PAIR_COUNT`` 0 after the first short reset
      - passes
    * - D4
      - serious
@@ -299,6 +302,25 @@ last column says.
        row 4's ``cur + 1`` group in the mutant's state for 1,439 cycles,
        none of them first
      - passes; the mutant still survives
+   * - D8
+     - serious
+     - A ring clock period beyond 12 ns, for example from a slow reference
+       during bring-up. A four-cycle core reset with ``ring_clk`` at 16 ns
+       (placements 0 and 7, 0.5 and 14.5 ns after a ``ring_clk`` edge) or
+       at 40 ns (every placement, because the 28.3 ns flag is shorter than
+       one ring period; the run stops at placement 0) on release 1.0
+       leaves the ``PAIR_COUNT``, ``CYCLE_COUNT`` and ``STALL_COUNT``
+       copies at 0.
+     - The reset flag is stretched to 127 core cycles in release 1.1
+       (bound 53.7 ns), and the ring period rule is 4 to 40 ns
+       (*Pipal-TJA interface*, section Resets). ``ID`` reads revision
+       ``8'h02``.
+     - ``test=core_reset`` at 4, 12, 16 and 40 ns in the 1.1 bench, which
+       also checks the ``CYCLE_COUNT`` and ``STALL_COUNT`` copies; the
+       fault runs of ``make ring-period-fault`` (run ring_period), where
+       the 1.1 bench fails on the 1.0 RTL as listed and passes on the 1.1
+       RTL at every placement at 16 ns
+     - fixed in release 1.1
 
 Closure of the signed-off layout
 --------------------------------
@@ -357,8 +379,10 @@ whole sign-off is run close2.
      - the mutant still survives
    * - C6
      - The reset-flag stretch was simulated only at a 4 ns ring period.
-     - See D3. The stretch covers 13.7 ns, and the documents allow 12 ns.
-     - ``+test=core_reset +ring_period_ns=12``
+     - See D3 and D8. The stretch covers 53.7 ns, and the documents allow
+       40 ns (13.7 and 12 ns in release 1.0).
+     - ``+test=core_reset +ring_period_ns=12``, and at 16 and 40 ns in
+       the 1.1 bench
      - passes
    * - C7
      - The project's failing inputs lay among the testbench files, and two
