@@ -308,7 +308,7 @@ fault together with its 12 ns rule.
        during bring-up. A four-cycle core reset with ``ring_clk`` at 16 ns
        (placements 0 and 7, 0.5 and 14.5 ns after a ``ring_clk`` edge) or
        at 40 ns (every placement, because the 28.3 ns flag is shorter than
-       one ring period; the run stops at placement 0) on release 1.0
+       one ring period) on release 1.0
        leaves the ``PAIR_COUNT``, ``CYCLE_COUNT`` and ``STALL_COUNT``
        copies at 0.
      - The reset flag is stretched to 127 core cycles in release 1.1
