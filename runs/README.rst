@@ -21,6 +21,9 @@ close2              43c221b   whole sign-off    +43.1     0       +13.5    0    
 drc_seeds           43c221b   DRC, 16 seeds     --        --      --       --         0       --
 release1            bd1145d   release run       +43.1     0       +13.5    0          0       8,923
 clean1              bd1145d   make signoff      +43.1     0       +13.5    0          0       8,923
+ring_period         63cd143   bench study       --        --      --       --         --      --
+eco1                63f95fc   ECO, whole        +43.1     0       +13.5    0          0       8,925
+                              sign-off
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the

@@ -23,3 +23,27 @@ pipal_tja,setup_slack_ns,0.043144
 pipal_tja,synth_cells,44206
 pipal_tja,timed_endpoints,63284
 pipal_tja,wire_length_um,269020
+pipal_tja_eco,bench_burst_stall_cycles,1779
+pipal_tja_eco,bench_duplicate_pairs,0
+pipal_tja_eco,bench_lost_pairs,0
+pipal_tja_eco,bench_pair_cycles,1055.9
+pipal_tja_eco,bench_row_zero_pair_cycles,1056
+pipal_tja_eco,bench_row_zero_stall_cycles,0
+pipal_tja_eco,bench_short_outer_pair_cycles,792
+pipal_tja_eco,bench_stall_duty_pct,30.81
+pipal_tja_eco,bench_two_row_pair_cycles,1056
+pipal_tja_eco,bench_two_row_stall_cycles,0
+pipal_tja_eco,bench_workload_stall_cycles,0
+pipal_tja_eco,cell_area_um2,8924.87
+pipal_tja_eco,core_area_um2,19225.4
+pipal_tja_eco,die_area_um2,20477.4
+pipal_tja_eco,excepted_endpoints,1208
+pipal_tja_eco,exceptions,16
+pipal_tja_eco,hold_slack_ns,0.013489
+pipal_tja_eco,max_delays_ns,0.833333
+pipal_tja_eco,period_ns,0.833333
+pipal_tja_eco,power_mw,62.975
+pipal_tja_eco,setup_slack_ns,0.043144
+pipal_tja_eco,synth_cells,44428
+pipal_tja_eco,timed_endpoints,63292
+pipal_tja_eco,wire_length_um,269422
