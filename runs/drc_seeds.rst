@@ -64,3 +64,37 @@ edges of the die:
 Those 47 windows were not checked on this layout. We did not find out why
 the draws kept missing them. The script stops with an error on a folder
 without window layouts, as it did on the parasitics folder of close2.
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 (run eco1) touched 31 windows. A seed draws the same
+windows on both layouts (seed 5 drew the same 46 on each), so the draws
+above show which seeds reach them: the default draw holds 6, and seeds 5,
+10, 8, 11 and 18 hold 24 more. We ran those five on the ECO layout (DEF
+``41ebe2f8...``, GDS ``20b2af2d...``), each from a copy of the final DEF and
+GDS:
+
+::
+
+    signoff run signoff/pipal_tja_eco.toml -D flow=build/eco_drc -j 3 --only drc --seed N --out build/signoff/eco_drc_seedN
+    scripts/drc_windows.py --die 181.008 113.13 --touched build/flow/final.def build/eco/flow/final.def \
+        build/signoff/eco1 build/signoff/eco_drc_seed{5,10,8,11,18}
+    129 nets changed or removed; 31 windows touched
+      x 104.8-114.3 y  84.8- 94.3  never drawn
+    touched and drawn 30 of 31
+
+======  ======  ================  ===============================  =========
+seed    result  judged markers    markers in rules stock blocks    minutes
+                                  break too (not judged)
+======  ======  ================  ===============================  =========
+eco1    pass    0                 42,698                           in run
+5       pass    0                 42,133                           11.9
+10      pass    0                 42,986                           12.6
+8       pass    0                 41,399                           12.3
+11      pass    0                 42,967                           11.8
+18      pass    0                 43,258                           12.0
+======  ======  ================  ===============================  =========
+
+The window at x 104.8 to 114.3 um, y 84.8 to 94.3 um holds wiring that the
+ECO changed, and no draw of either layout reached it, so it was not checked.
