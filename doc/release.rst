@@ -1,26 +1,146 @@
-Pipal-TJA release 1.0
-=====================
+Pipal-TJA releases
+==================
 
-Release 1.0 is the ``pipal_tja`` hard macro at its frozen size: a 9 x 8
-theta-join grid, four key banks and a two-half pair buffer in a die of
-181.008 x 113.130 um, signed off at 1.2 GHz on ``core_clk`` and 250 MHz on
-``ring_clk``. *Pipal-TJA integration* tells the chip how to place, clock,
-power and constrain it, and *Pipal-TJA interface* describes its ports.
+Each release of the ``pipal_tja`` hard macro is named by its commit, and it
+is built and judged as a whole. Release 1.1 is the current one. Release 1.0
+stays buildable, because release 1.1 is an ECO on its routed database and
+``make`` rebuilds that database from the frozen RTL. *Pipal-TJA integration*
+tells the chip how to place, clock, power and constrain the block, and
+*Pipal-TJA interface* describes its ports and registers.
 
-The release commit is bd1145d, tagged ``v1.0``, and it is built and judged
-as a whole. ``make signoff`` on a
-clean checkout of it, with an empty build folder, rebuilds the layout from
-the RTL and runs the whole sign-off and the project's own checks (run
-clean1), and ``signoff run signoff/pipal_tja.toml --release`` judges the same
-layout with the release bars (run release1). Both gave SIGNOFF PASS, the
-release run with nothing open. Run close2 is the closing run on the same
-layout. Every figure below names the run that measured it.
+Release 1.1
+-----------
+
+Release 1.1 is commit 9209db3. It differs from release 1.0 in two ways.
+
+- The ring clock may run at any period from 4 ns (250 MHz) to 40 ns
+  (25 MHz), so a chip can run the register ring from a slow reference. The
+  core stretches its reset flag by 127 core cycles instead of 31, which holds
+  up to a period of 53.7 ns (*Pipal-TJA interface*, section Resets). On
+  release 1.0, which allowed 12 ns at most, a four-cycle core reset at 40 ns,
+  or at 16 ns near a ring edge, left the counter copies at 0
+  (runs/ring_period.rst).
+- The low byte of ``ID``, named ``REVISION``, reads ``8'h02`` (``8'h01`` in
+  release 1.0).
+
+The change is the patch ``eco/ring_period_revision.patch``, which ``make``
+applies to a copy of the RTL and testbench, and the layout is an ECO on the
+routed release 1.0 database. It copied 33 gates and 2 registers from the
+patched netlist, swept 22 cells of the old cones, moved or resized no cell of
+release 1.0, rerouted 129 nets and put the two registers on scan chain 10
+(run eco1). The frozen check holds ports, pins, pin order, outline,
+placement, the clock tree and the M8 and M9 supply layers to release 1.0,
+and the ECO's goals bound what it may add, remove, move and reroute.
+
+``make signoff`` on a clean clone of commit 9209db3, with an empty build
+folder, rebuilt release 1.0 and the ECO, ran both sign-off configurations and
+ran the project's scripts on both layouts (run clean2). The release run,
+``signoff run signoff/pipal_tja_eco.toml --release``, gave SIGNOFF PASS with
+nothing open on the same layout (run release2). Every figure below names the
+run that measured it.
 
 Targets and measured figures
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs have typical views only, so every figure that involves their
 timing or power is an estimate.
+
+=========================================  =====================  ==============================  ======
+target                                     limit                  measured                        run
+=========================================  =====================  ==============================  ======
+setup, func, SS 0.63 V 100 C               slack >= 0             +43.1 ps                        clean2
+setup, shift, SS                           slack >= 0             +527.3 ps                       clean2
+hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.5 ps                        clean2
+hold, SS                                   slack >= 0             +36.6 ps                        clean2
+ring clock period                          4 to 40 ns             flag holds up to 53.7 ns;       clean2,
+                                                                  ``core_reset`` passes at 4,     ring_period
+                                                                  12, 16 and 40 ns
+port budgets                               sign-off sdc check     21 of 21 items                  clean2
+die area                                   <= 20,477.5 um2        20,477 um2 (181.008 x 113.130)  clean2
+core_clk insertion, SS, late               <= 350 ps              238.9 ps                        clean2
+core_clk skew, SS                          <= 80 ps               13.9 ps                         clean2
+SLVT share of cells                        <= 25%                 5.0%                            clean2
+hold handed over at FF                     >= 10 ps               13.5 ps                         clean2
+static IR drop, VDD and VSS (estimate)     <= 3%                  1.31%, 0.73%                    clean2
+DRC                                        no rule beyond stock   0 markers                       clean2,
+                                                                                                  eco_drc
+LVS, routing                               clean                  clean                           clean2
+equivalence to patched synthesis and RTL   proved                 proved                          clean2
+frozen against release 1.0                 no change beyond       24 listed cells                 clean2
+                                           the listed cells
+cells added, removed (ECO goals)           <= 49, <= 78           35, 22                          clean2
+cells moved, resized (ECO goals)           0, 0                   0, 0                            clean2
+nets rerouted (ECO goal)                   <= 142                 129                             clean2
+placed cells                               about 50,000           48,607                          clean2
+throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         clean2
+egress ready half the time                 no pair lost or        0 lost, 0 duplicate,            clean2
+                                           duplicated             stall duty 30.81%
+bench coverage, lines and branches         >= 90%                 100%, 100%                      clean2
+mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              clean2
+power on the workload (estimate)           none                   63.0 mW                         clean2
+=========================================  =====================  ==============================  ======
+
+The two fixed one-cycle paths meet with no timing exception: the key
+broadcast with +478.0 ps of setup slack at SS over 288 endpoints, and the
+almost-full flags with +58.2 ps over 191 clock-gate enables, 158 register D
+pins and the address and chip enable of all four key banks. The worst paths
+through the ECO's own logic have +90.2 ps of setup at SS and +30.0 ps of
+hold at FF (run eco1).
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes release 1.1's hand-off set from the ECO layout into
+``build/views/``: GDS, LEF abstract, Liberty at SS and at FF, the routed
+netlist, SPEF, the SDC of both modes, the scan chain description and a
+manifest with the release, the commit, and the size, SHA-256 and corner of
+every file. ``make views RELEASE=1.0`` writes release 1.0's set into
+``build/views_1.0/``. None of these is committed, and ``make check-views``
+checks either set against its layout. The LEF abstract of release 1.1 is the
+same file as release 1.0's, since the ECO kept the pins and the outline.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAMs have typical views only. Their timing carries a 10% derate in
+  both models, and their power is an estimate, so IR and SRAM timing figures
+  are estimates.
+- The DRC deck checks 46 of the 228 windows a draw. The default draw and
+  seeds 5, 8, 10, 11 and 18 on the ECO layout were clean and reached 30 of
+  the 31 windows that the ECO touched. The window at x 104.8 to 114.3 um,
+  y 84.8 to 94.3 um was drawn by none of them nor by the 17 draws of release
+  1.0, and it was not checked (runs/drc_seeds.rst).
+- One mutant of the first draw survives. Its logic is read only in a state
+  that the asserted invariant rules out; the invariant is not proved.
+- Ring periods other than 4, 12, 16 and 40 ns were not simulated.
+- Hold at the chip's flat timing was not measured. The block hands over at
+  least 10 ps at FF for it.
+
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with ``build/`` empty or a link to an empty folder:
+
+::
+
+    make signoff                 # both releases to GDS, both sign-offs, the project's checks
+    make views check-views       # release 1.1's views and their check
+    make views check-views RELEASE=1.0
+
+The build needs the ``signoff`` command, the four team tools named in the
+repository's tool notes, Verilator, OpenROAD, KLayout, z3 and ``patch``, and
+the ASAP7 platform under ``$FLOW_HOME``. On eight cores ``make signoff`` took 35 minutes in run clean2, most of it in
+the two whole sign-off runs, with the release run sharing the machine.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit bd1145d: the macro at its frozen size, a 9 x 8 grid,
+four key banks and a two-half pair buffer in a die of 181.008 x 113.130 um,
+signed off at 1.2 GHz on ``core_clk`` and 250 MHz on ``ring_clk`` with the
+ring period bounded at 12 ns. ``make signoff`` on a clean checkout of it gave
+SIGNOFF PASS (run clean1), and its release run SIGNOFF PASS with nothing open
+(run release1). Its figures stay here for reference.
 
 =========================================  =====================  ==============================  ======
 target                                     limit                  measured                        run
@@ -47,69 +167,7 @@ mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 o
 power on the workload (estimate)           none                   63.0 mW                         clean1
 =========================================  =====================  ==============================  ======
 
-The throughput and the egress figures hold on the RTL and on the routed
-netlist alike: sign-off's gate-level runs of the routed netlist printed the
-same ``pair_cycles``, ``stall_duty_pct``, ``lost_pairs`` and
-``duplicate_pairs``. The clock figures come from the project's clock trace
-on sign-off's parasitics, with the constraints' derates.
-
-The two fixed one-cycle paths meet with no timing exception. The key
-broadcast from ``u_bcast.key_q`` to column 0 of every row has +478.0 ps of
-setup slack at SS. The almost-full flags reach 191 clock-gate enables,
-158 register D pins, and the address and chip enable of all four key banks,
-with +58.2 ps at SS over all of them.
-
-What the release holds
-----------------------
-
-``make views`` writes the hand-off set from the release layout into
-``build/views/``: GDS, LEF abstract, Liberty at SS and at FF, the routed
-netlist, SPEF, the SDC of both modes, the scan chain description and a
-manifest with the size, SHA-256, corner and commit of every file. None of
-these is committed. ``make check-views`` checks them against the layout and
-against each other.
-
-Closed since the first signed-off layout
-----------------------------------------
-
-- Clock skew is 13.9 ps at SS, down from 49.5 ps. The tree builder had
-  skipped its balancing pass at a 40 ps bound; the M7 straps played no part.
-- Hold at FF is +13.5 ps, up from +4.5 ps. The scan hops that held every
-  worst endpoint now stay inside one clock gate's branch, and hold is
-  repaired to 16 ps.
-- The DRC deck ran on sixteen more draws of the final layout, all clean.
-- The merge invariant behind the surviving mutant is asserted in every
-  bench run.
-- The ring clock period is bounded at 12 ns, and the core reset runs at that
-  period in the bench.
-
-Known limits
-------------
-
-- The SRAMs have typical views only. Their timing carries a 10% derate in
-  both models, and their power is an estimate, so IR and SRAM timing
-  figures are estimates.
-- The DRC deck checks 46 of the 228 windows a draw. The seventeen draws of
-  the final layout (run drc_seeds) together covered 181 windows. Of the 47
-  never drawn, 32 lie over the SRAM columns, and none of them was checked
-  on this layout.
-- One mutant of the first draw survives. Its logic is read only in a state
-  that the asserted invariant rules out; the invariant is not proved.
-- Hold at the chip's flat timing was not measured. The block hands over at
-  least 10 ps at FF for it.
-
-Rebuilding and checking
------------------------
-
-From a clean checkout, with ``build/`` empty or a link to an empty folder:
-
-::
-
-    make signoff     # RTL to GDS, the whole sign-off and the project's checks
-    make views       # the hand-off views and their manifest
-    make check-views
-
-The build needs the ``signoff`` command, the four team tools named in the
-repository's tool notes, Verilator, OpenROAD and KLayout, and the ASAP7
-platform under ``$FLOW_HOME``. On eight cores ``make signoff`` took 19
-minutes in run clean1, with another sign-off run sharing the machine.
+Since its first signed-off layout, release 1.0 had closed the clock skew
+(13.9 ps, from 49.5 ps, once the tree builder's balancing pass ran at a 20 ps
+bound), hold at FF (+13.5 ps, from +4.5 ps, with the scan hops kept inside one
+clock gate's branch) and sixteen more DRC draws, all clean.

@@ -25,6 +25,9 @@ ring_period         63cd143   bench study       --        --      --       --   
 eco1                63f95fc   ECO, whole        +43.1     0       +13.5    0          0       8,925
                               sign-off
 eco_drc_seeds       63f95fc   DRC, 5 seeds      --        --      --       --         0       --
+release2            9209db3   release run       +43.1     0       +13.5    0          0       8,925
+clean2              9209db3   make signoff,     +43.1     0       +13.5    0          0       8,925
+                              both releases
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
