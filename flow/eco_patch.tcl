@@ -81,7 +81,7 @@ proc copy_net {name} {
   return [dict get $::copy_nets $name]
 }
 set tie_count 0
-proc leaf_net {reference near} {
+proc leaf_net {reference} {
   lassign $reference kind first second
   switch $kind {
     net { return [copy_net $first] }
@@ -103,6 +103,7 @@ proc leaf_net {reference near} {
       set name "${::eco_prefix}tie_$::tie_count"
       incr ::tie_count
       set tie [odb::dbInst_create $::block $master $name]
+      lappend ::new_cells $tie
       set net [copy_net "${name}_net"]
       [$tie findITerm [expr {$first ? "H" : "L"}]] connect $net
       return $net
@@ -142,7 +143,7 @@ foreach entry $eco_gates {
   set inst [odb::dbInst_create $block $master_object $name]
   foreach connection $connections {
     lassign $connection pin reference
-    attach [$inst findITerm $pin] [leaf_net $reference $inst]
+    attach [$inst findITerm $pin] [leaf_net $reference]
   }
   lappend new_cells $inst
 }
@@ -172,7 +173,7 @@ foreach entry $eco_roots {
       }
     }
   }
-  attach $iterm [leaf_net $reference [$iterm getInst]]
+  attach $iterm [leaf_net $reference]
 }
 
 # Dead logic
