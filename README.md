@@ -22,7 +22,9 @@ cell of release 1.0 and rerouted 129 nets. Its figures come from
 `make signoff` on a clean clone of that commit (run `clean2`), which rebuilt
 release 1.0 and the ECO and judged both; the release run of the ECO
 configuration (`--release`, run `release2`) gave SIGNOFF PASS with nothing
-open. Later commits on main add run records and mend documents only.
+open. Later commits on main add run records and mend documents, and one
+mends the ECO stage for tie cells, which release 1.1's patch does not use;
+the stage still builds the same final DEF.
 doc/release.rst is the page for chip integration, with the commit and the
 run behind every figure, and keeps release 1.0's figures.
 
