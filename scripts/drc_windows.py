@@ -14,6 +14,7 @@ parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH
 parser.add_argument("--grid", nargs=2, type=int, default=[19, 12], metavar=("COLUMNS", "ROWS"))
 parser.add_argument("--touched", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
                     help="also list the windows that an ECO touched between two DEFs, and which runs drew them")
+parser.add_argument("--missing", action="store_true", help="list the windows that no run drew")
 parser.add_argument("runs", nargs="+", help="sign-off output folders")
 arguments = parser.parse_args()
 
@@ -62,29 +63,48 @@ def touched_windows(start_def, final_def):
         windows.add((min(int(x // step_x), columns - 1), min(int(y // step_y), rows - 1)))
     return len(changed), windows
 
-# A window's clip of the design's layer 17 (the cells' active area) is centred on its place
-# in the grid, which gives its column and row.
+# A window holds the design's shapes clipped to its box and a halo, except the die boundary
+# (layer 235), which every window keeps whole. The tightest box over the layers with at least
+# 50 shapes is taken for the window's, and its centre gives the column and row. The cells'
+# active layer alone can sit off centre where a window is half empty, and two windows then
+# fall on one place.
+def window_place(path):
+    layout = db.Layout()
+    layout.read(path)
+    tightest = None
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == 235:
+            continue
+        region = db.Region(layout.top_cell().begin_shapes_rec(index))
+        if region.count() < 50:
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if tightest is None or box.area() < tightest.area():
+            tightest = box
+    if tightest is None:
+        sys.exit("%s: no layer with 50 shapes" % path)
+    return (int((tightest.left + tightest.right) / 2 // step_x), int((tightest.bottom + tightest.top) / 2 // step_y))
+
+
 union = set()
 drawn = {}
 for folder in arguments.runs:
     files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     if not files:
         sys.exit("%s: no window layouts" % folder)
-    windows = set()
-    for path in files:
-        layout = db.Layout()
-        layout.read(path)
-        index = layout.find_layer(17, 0)
-        if index is None:
-            sys.exit("%s: no layer 17/0" % path)
-        box = db.Region(layout.top_cell().begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
-        windows.add((int((box.left + box.right) / 2 // step_x), int((box.bottom + box.top) / 2 // step_y)))
+    windows = set(window_place(path) for path in files)
     if len(windows) != len(files):
         sys.exit("%s: %d window layouts but %d places" % (folder, len(files), len(windows)))
     union |= windows
     print("%-40s %3d windows" % (folder, len(windows)))
     drawn[folder] = windows
 print("together %d of %d windows" % (len(union), columns * rows))
+if arguments.missing:
+    for column in range(columns):
+        for row in range(rows):
+            if (column, row) not in union:
+                print("  never drawn: x %5.1f-%5.1f y %5.1f-%5.1f" % (column * step_x, (column + 1) * step_x,
+                                                                      row * step_y, (row + 1) * step_y))
 
 if arguments.touched:
     net_count, touched = touched_windows(*arguments.touched)
