@@ -2,6 +2,7 @@
 """Which of the die's DRC windows the sign-off runs in the given folders drew, alone and together."""
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -64,26 +65,32 @@ def touched_windows(start_def, final_def):
     return len(changed), windows
 
 # A window holds the design's shapes clipped to its box and a halo, except the die boundary
-# (layer 235), which every window keeps whole. The tightest box over the layers with at least
-# 50 shapes is taken for the window's, and its centre gives the column and row. The cells'
-# active layer alone can sit off centre where a window is half empty, and two windows then
-# fall on one place.
+# (layer 235), which every window keeps whole. On most layers with at least 50 shapes the
+# bounding box is that clip box, so each of its four edges is taken as the value, to half a
+# micron, that most of those layers share, and the box's centre gives the column and row.
+# A single layer can mislead: the cells' active layer sits off centre where a window is half
+# empty, and a sparse layer over an SRAM can fill a strip of the window alone.
+def most_common(values):
+    return collections.Counter(round(value * 2) / 2 for value in values).most_common(1)[0][0]
+
+
 def window_place(path):
     layout = db.Layout()
     layout.read(path)
-    tightest = None
+    boxes = []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == 235:
             continue
         region = db.Region(layout.top_cell().begin_shapes_rec(index))
-        if region.count() < 50:
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if tightest is None or box.area() < tightest.area():
-            tightest = box
-    if tightest is None:
+        if region.count() >= 50:
+            boxes.append(region.bbox().to_dtype(layout.dbu))
+    if not boxes:
         sys.exit("%s: no layer with 50 shapes" % path)
-    return (int((tightest.left + tightest.right) / 2 // step_x), int((tightest.bottom + tightest.top) / 2 // step_y))
+    left = most_common(box.left for box in boxes)
+    right = most_common(box.right for box in boxes)
+    bottom = most_common(box.bottom for box in boxes)
+    top = most_common(box.top for box in boxes)
+    return (int((left + right) / 2 // step_x), int((bottom + top) / 2 // step_y))
 
 
 union = set()
