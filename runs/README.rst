@@ -28,6 +28,8 @@ eco_drc_seeds       63f95fc   DRC, 5 seeds      --        --      --       --   
 release2            9209db3   release run       +43.1     0       +13.5    0          0       8,925
 clean2              9209db3   make signoff,     +43.1     0       +13.5    0          0       8,925
                               both releases
+make_signoff2       6419fb2   make signoff,     +43.1     0       +13.5    0          0       8,925
+                              empty build
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
