@@ -368,7 +368,8 @@ whole sign-off is run close2.
      - The DRC deck samples 46 of the 228 windows a run.
      - Eight more draws on the final layout, seeds 4 to 11, then eight
        more, seeds 12 to 19. Together with the default draw they covered
-       181 of the 228 windows.
+       186 of the 228 windows (first counted as 181, by a script that
+       misplaced windows beside the SRAMs; run drc_recount).
      - ``signoff run --only drc --seed N`` (run drc_seeds)
      - passes
    * - C5

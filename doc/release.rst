@@ -63,7 +63,8 @@ SLVT share of cells                        <= 25%                 5.0%          
 hold handed over at FF                     >= 10 ps               13.5 ps                         clean2
 static IR drop, VDD and VSS (estimate)     <= 3%                  1.31%, 0.73%                    clean2
 DRC                                        no rule beyond stock   0 markers                       clean2,
-                                                                                                  eco_drc
+                                                                                                  eco_drc_seeds,
+                                                                                                  eco_drc_seeds2
 LVS, routing                               clean                  clean                           clean2
 equivalence to patched synthesis and RTL   proved                 proved                          clean2
 frozen against release 1.0                 no change beyond       24 listed cells                 clean2
@@ -106,10 +107,10 @@ Known limits
   both models, and their power is an estimate, so IR and SRAM timing figures
   are estimates.
 - The DRC deck checks 46 of the 228 windows a draw. The default draw and
-  seeds 5, 8, 10, 11 and 18 on the ECO layout were clean and reached 30 of
-  the 31 windows that the ECO touched. The window at x 104.8 to 114.3 um,
-  y 84.8 to 94.3 um was drawn by none of them nor by the 17 draws of release
-  1.0, and it was not checked (runs/drc_seeds.rst).
+  seeds 5, 8, 10, 11, 18 and 23 to 31 on the ECO layout were clean and
+  reached 30 of the 31 windows that the ECO touched. The window at x 104.8
+  to 114.3 um, y 84.8 to 94.3 um was drawn by none of them nor by the 17
+  draws of release 1.0, and it was not checked (runs/drc_seeds.rst).
 - One mutant of the first draw survives. Its logic is read only in a state
   that the asserted invariant rules out; the invariant is not proved.
 - Ring periods other than 4, 12, 16 and 40 ns were not simulated.

@@ -30,6 +30,10 @@ clean2              9209db3   make signoff,     +43.1     0       +13.5    0    
                               both releases
 make_signoff2       6419fb2   make signoff,     +43.1     0       +13.5    0          0       8,925
                               empty build
+drc_recount         6419fb2   DRC, 16 seeds     --        --      --       --         0       --
+                              redrawn (1.0)
+eco_drc_seeds2      6419fb2   DRC, 9 seeds      --        --      --       --         0       --
+                              (1.1)
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the

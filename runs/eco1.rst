@@ -169,13 +169,14 @@ same 46 on the 1.0 and the ECO layout), so the draws of run drc_seeds show
 which seeds reach them: the default draw holds 6 of the 31, and seeds 5, 10,
 8, 11 and 18 hold 24 more. Those five seeds ran on the ECO layout (runs/drc_seeds.rst,
 section Release 1.1). The window at x 104.8 to 114.3 um, y 84.8 to 94.3 um
-was drawn by none of the 17 draws of release 1.0, and it was not checked.
+was drawn by none of the 17 draws of release 1.0, nor by seeds 23 to 31 run
+later on the ECO layout (run eco_drc_seeds2), and it was not checked.
 
 What was not checked
 --------------------
 
-- One touched DRC window, above, and the 47 windows that no draw reached on
-  release 1.0 outside the ECO's reach.
+- One touched DRC window, above, and the 42 windows that no draw reached on
+  release 1.0 outside the ECO's reach (first counted as 47; runs/drc_seeds.rst).
 - The ECO layout's views were checked by ``make check-views`` (run clean2);
   chip-level timing with them was not run.
 - The SRAMs keep their typical views, so the SRAM timing and the power and
