@@ -50,16 +50,16 @@ the constraints, which serve both corners, and ``none`` for the layout, the
 abstract, the netlist and the scan description. The views check compares
 every size and digest with the files.
 
-Each timing model is written in a session that holds its own corner alone. We
-found that a fast model written with both corners loaded keeps the slow
+Each timing model is written in a session that holds its own corner alone. A
+fast model written with both corners loaded keeps the slow
 corner's minimum periods (804.8 ps instead of 453.1 ps on ``core_clk``), so
 the check compares the two models on every egress output and on both clocks.
 
 The models are written from the functional constraints without their
 ``set_driving_cell`` line, because a timing model can count the port drivers
 into every arc while the chip times its own drivers on top. With the present
-router the SS model came out the same with and without the line, and we keep
-the copy so that the views do not depend on that. The arcs do include the block's derates (5% on
+router the SS model came out the same with and without the line, and the
+copy is kept so that the views do not depend on that. The arcs do include the block's derates (5% on
 cells and nets, 10% on the SRAMs), so the chip must not derate the
 ``pipal_tja`` cell a second time. The models cover the functional mode with
 ``scan_en`` and ``scan_mode`` at 0. Shift timing at the chip must be checked

@@ -53,7 +53,7 @@ on the old placement (8.9 ps) and the new one (11.1 ps) alike.
 
 Trunk wire by layer barely moved (M6 1,709 to 1,738 um, M7 1,227 to
 1,366 um). The trace does not show where each trunk wire crosses a strap,
-and we did not look further, since the tree was unbalanced before any wire
+and it was not followed further, since the tree was unbalanced before any wire
 was routed.
 
 ============================  ==============  ==============

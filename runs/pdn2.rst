@@ -2,10 +2,10 @@ Power grid for the macros, and gated scan outputs
 =================================================
 
 Sign-off of the layout of run full1 failed the drop limit at the pair buffer
-(5.75% on VDD, 5.81% on VSS against 3%) and the deck's rule M6.W.2. We
-redesigned the grid from the current it carries, and ran ``signoff --only
+(5.75% on VDD, 5.81% on VSS against 3%) and the deck's rule M6.W.2. The
+grid was redesigned from the current it carries, and ``signoff --only
 power,ir,drc,slack,electrical,grid,routing,lvs,placement,structure,clocks,equiv``
-on the new layout (run pdn_2), and the deck again with seeds 1 to 3. The same
+ran on the new layout (run pdn_2), and the deck again with seeds 1 to 3. The same
 layout also gates the scan outputs, so that none is unknown after reset in
 func mode.
 
@@ -72,7 +72,7 @@ V7, M8, V8 and M9                               0.5
 
 Sign-off's solver spreads the current over more paths than this count and
 reads 9.2 mV. The worst logic cell drops about 5 mV, next to the pair
-buffer. We kept M5 and M6 as they were, because the logic's share of the
+buffer. M5 and M6 stay as they were, because the logic's share of the
 drop is small and M5 and M6 carry much of the signal routing above M4.
 
 Trials
@@ -95,7 +95,7 @@ M7 at 5.4, M8 at 5.4 (chosen)  1.31 / 0.93         321,989       +34.5 ps
 
 The setup figures are the flow's own, on extracted parasitics. The finer M7
 costs 7% of the M7 tracks, and M7 carries only 9% of its capacity in global
-routing, so we chose the grid with the most margin. The M8 straps cost
+routing, so the grid chosen is the one with the most margin. The M8 straps cost
 nothing, as only power uses M8.
 
 Scan outputs

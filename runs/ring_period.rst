@@ -6,9 +6,9 @@ four-cycle core reset keeps the flag high for at least 28.3 ns. The ring must
 still see the flag when the cleared snapshot toggle reaches it, two ring
 periods later at most, or it copies the counters that the reset has just
 cleared. That bounds the ``ring_clk`` period at 13.7 ns (*Pipal-TJA
-interface*, section Resets). Release 1.1 must work up to 40 ns, so we first
-showed the fault on the 1.0 RTL, then fixed it with a 127-cycle stretch
-(bound 53.7 ns) and ran the same cases again.
+interface*, section Resets). Release 1.1 must work up to 40 ns, so the fault was
+first shown on the 1.0 RTL, then fixed with a 127-cycle stretch
+(bound 53.7 ns), and the same cases ran again.
 
 The study is ``make ring-period-fault``, run on commit 63cd143 with the
 patched copy of the sources made from ``eco/ring_period_revision.patch``. It

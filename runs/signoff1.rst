@@ -51,7 +51,7 @@ views                      LEF, SS and FF Liberty agree with the die
                            and the 357 ports
 =========================  ============================================
 
-The skew grew from 17.6 to 49.5 ps with the new grid, whose cause we have
+The skew grew from 17.6 to 49.5 ps with the new grid, whose cause was
 not traced (the tree builder's settings did not change). It stays inside
 80 ps. What sign-off does not
 check here: the SRAMs' own timing and power, which rest on typical views and
