@@ -107,7 +107,7 @@ Known limits
   both models, and their power is an estimate, so IR and SRAM timing figures
   are estimates.
 - The DRC deck checks 46 of the 228 windows a draw. The default draw and
-  seeds 5, 8, 10, 11, 18 and 23 to 31 on the ECO layout were clean and
+  seeds 5, 8, 10, 11, 18 and 23 to 33 on the ECO layout were clean and
   reached 30 of the 31 windows that the ECO touched. The window at x 104.8
   to 114.3 um, y 84.8 to 94.3 um was drawn by none of them nor by the 17
   draws of release 1.0, and it was not checked (runs/drc_seeds.rst).

@@ -32,7 +32,7 @@ make_signoff2       6419fb2   make signoff,     +43.1     0       +13.5    0    
                               empty build
 drc_recount         6419fb2   DRC, 16 seeds     --        --      --       --         0       --
                               redrawn (1.0)
-eco_drc_seeds2      6419fb2   DRC, 9 seeds      --        --      --       --         0       --
+eco_drc_seeds2      6419fb2   DRC, 11 seeds     --        --      --       --         0       --
                               (1.1)
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 

@@ -107,17 +107,17 @@ eco1    pass    0                 42,698                           in run
 18      pass    0                 43,258                           12.0
 ======  ======  ================  ===============================  =========
 
-Nine more seeds, 23 to 31 (run eco_drc_seeds2), ran on the ECO layout of
+Eleven more seeds, 23 to 33 (run eco_drc_seeds2), ran on the ECO layout of
 run make_signoff2 (the
 same DEF ``41ebe2f8...``), in search of the one window left. With the default
 draw of that run's ECO configuration they reach 30 of the 31 touched windows
-again, and all nine passed:
+again, and all eleven passed:
 
 ::
 
     scripts/drc_windows.py --die 181.008 113.13 --touched build/flow/final.def build/eco/flow/final.def \
-        build/signoff/pipal_tja_eco build/signoff/eco_drc_seed{23..31}
-    together 174 of 228 windows
+        build/signoff/pipal_tja_eco build/signoff/eco_drc_seed{23..33}
+    together 178 of 228 windows
     129 nets changed or removed; 31 windows touched
       x 104.8-114.3 y  84.8- 94.3  never drawn
     touched and drawn 30 of 31
@@ -135,9 +135,11 @@ seed    result  judged markers    markers in rules stock blocks    minutes
 29      pass    0                 43,350                           9.8
 30      pass    0                 43,321                           9.2
 31      pass    0                 41,140                           9.2
+32      pass    0                 42,998                           7.7
+33      pass    0                 42,973                           7.7
 ======  ======  ================  ===============================  =========
 
 The window at x 104.8 to 114.3 um, y 84.8 to 94.3 um holds wiring that the
-ECO changed. None of the 26 draws named here reached it: the default draw and
-seeds 4 to 19 on release 1.0, and seeds 5, 8, 10, 11, 18 and 23 to 31 on the
+ECO changed. None of the 28 draws named here reached it: the default draw and
+seeds 4 to 19 on release 1.0, and seeds 5, 8, 10, 11, 18 and 23 to 33 on the
 ECO layout (together 196 of the 228 windows). It was not checked.

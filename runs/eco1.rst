@@ -169,7 +169,7 @@ same 46 on the 1.0 and the ECO layout), so the draws of run drc_seeds show
 which seeds reach them: the default draw holds 6 of the 31, and seeds 5, 10,
 8, 11 and 18 hold 24 more. Those five seeds ran on the ECO layout (runs/drc_seeds.rst,
 section Release 1.1). The window at x 104.8 to 114.3 um, y 84.8 to 94.3 um
-was drawn by none of the 17 draws of release 1.0, nor by seeds 23 to 31 run
+was drawn by none of the 17 draws of release 1.0, nor by seeds 23 to 33 run
 later on the ECO layout (run eco_drc_seeds2), and it was not checked.
 
 What was not checked

@@ -48,7 +48,7 @@ an estimate.
 | outline | die 1.6 x height, 54% at start; die area <= 20,477.5 um2 | 181.008 x 113.130 um (20,477 um2), kept by the ECO | met |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, supply pins on M9; M8, M9, V7, V8 frozen | met |
 | static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | met |
-| DRC | no rule beyond a stock block's | 0 markers, default draw and 14 seeds, 30 of the ECO's 31 windows | met |
+| DRC | no rule beyond a stock block's | 0 markers, default draw and 16 seeds, 30 of the ECO's 31 windows | met |
 | LVS, routing | clean | clean, 0 router violations | met |
 | equivalence, ECO netlist | to the patched synthesis and the patched RTL | proved (sign-off equiv and rtl) | met |
 | frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree, M8/M9 | 0 changes beyond the 24 listed cells | met |
@@ -99,7 +99,7 @@ These pass, but rest on less than a full check:
   and their power is the specification's 3 and 4 mW plus their Liberty, and
   every IR and SRAM timing figure is an estimate.
 - The DRC deck checks a sample of the die (46 of 228 windows a run). On
-  release 1.1 the default draw and seeds 5, 8, 10, 11, 18 and 23 to 31 found
+  release 1.1 the default draw and seeds 5, 8, 10, 11, 18 and 23 to 33 found
   nothing and reached 30 of the 31 windows that the ECO touched; the window
   at x 104.8 to 114.3 um, y 84.8 to 94.3 um was never drawn and not checked.
   On release 1.0, 42 of the 228 windows were never drawn in 17 draws, 27 of
