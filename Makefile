@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/speed.mk
 
 .PHONY: all bench eco-bench mutants early test signoff signoff-scripts signoff-scripts-1.0 signoff-scripts-1.1
 

@@ -5,9 +5,14 @@ FLOW_THREADS ?= 4
 LATE_THREADS ?= 8
 FLOW_NETLIST ?= build/synth/pipal_tja.v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+# A second settings file read after flow/settings.tcl, and a DEF whose outline and pins the
+# floorplan keeps; both are empty for release 1.0.
+FLOW_SETTINGS_EXTRA ?=
+FROZEN_DEF ?=
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_SDC) /opt/signoff/sdc.tcl
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+           FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) FROZEN_DEF=$(FROZEN_DEF)
 LAYPNR = $(FLOW_ENV) laypnr -no_splash -exit
 LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
@@ -46,21 +51,21 @@ endef
 
 # Floorplan
 $(FLOW_DIR)/1_floorplan.inputs: $(FLOW_NETLIST) FORCE
-	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_COMMON) $(FROZEN_DEF) flow/floorplan.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs
 	$(call flow_run,flow/floorplan.tcl,$@ $(FLOW_DIR)/1_floorplan.def,$(FLOW_DIR)/1_floorplan.log)
 
 # Power grid
 $(FLOW_DIR)/2_pdn.inputs: $(FLOW_DIR)/1_floorplan.odb FORCE
-	$(call flow_stamp,$< flow/settings.tcl flow/pdn.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+	$(call flow_stamp,$< flow/settings.tcl $(FLOW_SETTINGS_EXTRA) flow/pdn.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
 
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.inputs
 	$(call flow_run,flow/pdn.tcl,$@ $(FLOW_DIR)/2_pdn.def,$(FLOW_DIR)/2_pdn.log)
 
 # Scan swap
 $(FLOW_DIR)/3_1_scan.inputs: $(FLOW_DIR)/2_pdn.odb FORCE
-	$(call flow_stamp,$< flow/settings.tcl flow/scan_swap.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
+	$(call flow_stamp,$< flow/settings.tcl $(FLOW_SETTINGS_EXTRA) flow/scan_swap.tcl,$(FLOW_THREADS) $(LAYPNR_VERSION))
 
 $(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/3_1_scan.inputs
 	$(call flow_run,flow/scan_swap.tcl,$@ $(FLOW_DIR)/3_1_scan.def,$(FLOW_DIR)/3_1_scan.log)

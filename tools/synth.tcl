@@ -7,6 +7,7 @@ proc setting {name default} {
 
 set grid_rows [setting GRID_ROWS ""]
 set out_dir [setting SYNTH_DIR build/synth]
+set sdc_file [setting SYNTH_SDC constraints/func.sdc]
 set_thread_count [setting SYNTH_THREADS 8]
 
 # Libraries, slow corner
@@ -38,13 +39,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
+set core_period [get_property [get_clocks core_clk] period]
 
 # Port budgets
 # The constraints count port delays from the mean clock arrival at the registers. Synthesis counts
 # a delay on a real clock from the clock's source, which would give inputs the depth of the clock
-# tree and take it from outputs, so the same budgets are put on virtual clocks here.
-create_clock -name core_ports -period 833.333
+# tree and take it from outputs, so the same budgets are put on virtual clocks here, the core's
+# at the period of the constraints.
+create_clock -name core_ports -period $core_period
 create_clock -name ring_ports -period 4000
 set_clock_uncertainty -setup 25 [get_clocks core_ports]
 set_clock_uncertainty -setup 120 [get_clocks ring_ports]
