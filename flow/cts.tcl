@@ -12,6 +12,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook cts_start
 
 # Port buffers
 # Every port that switches gets a buffer of its own at the pin, so that no
@@ -97,9 +98,12 @@ report_clock_arrivals $report
 report_corner_slacks $report
 
 # Repair
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {![flow_hook cts_repair]} {
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
+flow_hook cts_legal
 check_placement
 estimate_parasitics -placement
 

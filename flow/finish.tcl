@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # Fill
+flow_hook finish_start
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -64,11 +64,29 @@ foreach inst [$block getInsts] {
 # ratio and the core is what is left inside the margins. With the core width
 # 1.6 H + 1.2 m for a core height H and margin m, the height that gives the
 # target area solves 1.6 H^2 + 1.2 m H - A = 0.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set exact_height [expr {(-1.2 * $die_margin + sqrt(1.44 * $die_margin ** 2 + 6.4 * $core_area)) / 3.2}]
-set core_height [snap $exact_height $row_height nearest]
-set die_uy [expr {$core_height + 2 * $die_margin}]
-set die_ux [snap [expr {$die_uy * $aspect_ratio}] 0.001 nearest]
+# A frozen outline keeps the die of its DEF and the same margins.
+if {$frozen_def eq ""} {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set exact_height [expr {(-1.2 * $die_margin + sqrt(1.44 * $die_margin ** 2 + 6.4 * $core_area)) / 3.2}]
+  set core_height [snap $exact_height $row_height nearest]
+  set die_uy [expr {$core_height + 2 * $die_margin}]
+  set die_ux [snap [expr {$die_uy * $aspect_ratio}] 0.001 nearest]
+} else {
+  set channel [open $frozen_def]
+  set frozen_text [read $channel]
+  close $channel
+  if {![regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $frozen_text -> frozen_dbu]
+      || ![regexp -line {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $frozen_text -> frozen_ux frozen_uy]} {
+    error "floorplan: $frozen_def has no units or no die from the origin"
+  }
+  set die_ux [expr {double($frozen_ux) / $frozen_dbu}]
+  set die_uy [expr {double($frozen_uy) / $frozen_dbu}]
+  set core_height [snap [expr {$die_uy - 2 * $die_margin}] $row_height down]
+  if {abs($core_height + 2 * $die_margin - $die_uy) > 1e-6} {
+    error "floorplan: the frozen die's height $die_uy leaves no whole number of rows inside the margins"
+  }
+  puts "floorplan: die and signal pins from $frozen_def"
+}
 set core_width [snap [expr {$die_ux - 2 * $die_margin}] $site_width down]
 set core_lx $die_margin
 set core_ly $die_margin
@@ -201,27 +219,83 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-set core_clock_y [expr {$core_ly + $core_clock_corner_offset}]
-place_pin -pin_name core_clk -layer $side_pin_layer -location [list $die_ux $core_clock_y] -force_to_die_boundary
-
-# Scan pins sit on their own layer so that stitching can move them along the
-# north edge to the ends of each chain without meeting the other pins.
-set scan_ports [port_names {scan_in[*] scan_out[*]}]
-set scan_step [expr {$core_width / ([llength $scan_ports] + 1)}]
-set x [expr {$core_lx + $scan_step}]
-foreach port $scan_ports {
-  place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_uy] -force_to_die_boundary
-  set x [expr {$x + $scan_step}]
+# A frozen layout's signal pins are copied shape by shape, and nothing else
+# moves them.
+proc copy_frozen_pins {text} {
+  global frozen_def
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: $frozen_def has no PINS section"
+  }
+  set copied 0
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} "\n$section"] {
+    if {[string match {*+ SPECIAL*} $entry]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) } [string trimleft $entry "\n"] -> name]
+        || ![regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orientation]} {
+      error "floorplan: unreadable pin in $frozen_def: $entry"
+    }
+    if {$orientation ne "N"} {
+      error "floorplan: pin $name of $frozen_def is turned $orientation"
+    }
+    set bterm [$block findBTerm [string map {\\ ""} $name]]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $frozen_def has a pin $name that the netlist lacks"
+    }
+    set boxes [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+    if {[llength $boxes] == 0} {
+      error "floorplan: pin $name of $frozen_def has no shape"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach {all layer_name lx ly ux uy} $boxes {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "floorplan: pin $name of $frozen_def is on an unknown layer $layer_name"
+      }
+      odb::dbBox_create $bpin $layer [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]
+    }
+    $bpin setPlacementStatus FIRM
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+      if {[llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] has no pin in $frozen_def"
+      }
+    }
+  }
+  puts "floorplan: $copied of $signal_ports signal pins copied"
 }
 
-set west_ports [port_names in_*]
-set east_ports [port_names out_*]
-set north_ports [port_names {ring_* *_rst_n scan_en scan_mode}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer \
-  -corner_avoidance $die_margin -min_distance 2 -min_distance_in_tracks
+if {$frozen_def ne ""} {
+  copy_frozen_pins $frozen_text
+} else {
+  set core_clock_y [expr {$core_ly + $core_clock_corner_offset}]
+  place_pin -pin_name core_clk -layer $side_pin_layer -location [list $die_ux $core_clock_y] -force_to_die_boundary
+
+  # Scan pins sit on their own layer so that stitching can move them along the
+  # north edge to the ends of each chain without meeting the other pins.
+  set scan_ports [port_names {scan_in[*] scan_out[*]}]
+  set scan_step [expr {$core_width / ([llength $scan_ports] + 1)}]
+  set x [expr {$core_lx + $scan_step}]
+  foreach port $scan_ports {
+    place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_uy] -force_to_die_boundary
+    set x [expr {$x + $scan_step}]
+  }
+
+  set west_ports [port_names in_*]
+  set east_ports [port_names out_*]
+  set north_ports [port_names {ring_* *_rst_n scan_en scan_mode}]
+  set_io_pin_constraint -pin_names $west_ports -region left:*
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+  set_io_pin_constraint -pin_names $north_ports -region top:*
+  place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer \
+    -corner_avoidance $die_margin -min_distance 2 -min_distance_in_tracks
+}
 
 # Database
 report_design_area

@@ -16,13 +16,16 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook place_start
 
 # Global placement
 # Timing-driven placement resizes as it goes and can fail to converge on a
 # crowded core, in which case the plain placer takes over.
-if {[catch {global_placement -timing_driven -density $place_density} message]} {
-  puts "place: timing-driven placement failed ($message), placing for wire length"
-  global_placement -density $place_density
+if {![flow_hook place_global]} {
+  if {[catch {global_placement -timing_driven -density $place_density} message]} {
+    puts "place: timing-driven placement failed ($message), placing for wire length"
+    global_placement -density $place_density
+  }
 }
 
 # Scan chains
@@ -35,8 +38,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+if {![flow_hook place_repair]} {
+  repair_timing -setup
+}
 detailed_placement
+flow_hook place_legal
 check_placement
 estimate_parasitics -placement
 

@@ -11,6 +11,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook route_start
 
 # Global route
 # Overflow stops the stage here, since detailed routing of an overfull die
@@ -32,8 +33,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {![flow_hook route_repair]} {
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental -verbose -congestion_report_file $flow_dir/reports/congestion_repair.rpt
@@ -52,6 +55,7 @@ set antenna_nets [check_antennas -report_file $flow_dir/reports/antenna_global.t
 puts $report "antenna violations on global routes: $antenna_nets"
 
 # Detailed route
+flow_hook route_detail
 set drc_report $flow_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 set channel [open $drc_report]

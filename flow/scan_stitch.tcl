@@ -194,18 +194,26 @@ eliminate_dead_logic
 
 # Scan pins
 # Each pin moves along the north edge above its chain end, at least four
-# tracks from its neighbour.
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set layer [[ord::get_db_tech] findLayer $scan_pin_layer]
-set spacing [expr {4.0 * [$layer getPitch] / $dbu}]
-set next_free 0.0
+# tracks from its neighbour. Frozen pins stay where the floorplan put them.
 set pin_x [dict create]
-foreach place [lsort -integer -index 1 $pin_places] {
-  lassign $place port x
-  set x [expr {max(double($x) / $dbu, $next_free)}]
-  place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_top] -force_to_die_boundary
-  dict set pin_x $port $x
-  set next_free [expr {$x + $spacing}]
+if {$frozen_def ne ""} {
+  foreach place $pin_places {
+    set port [lindex $place 0]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    dict set pin_x $port [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+} else {
+  set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  set layer [[ord::get_db_tech] findLayer $scan_pin_layer]
+  set spacing [expr {4.0 * [$layer getPitch] / $dbu}]
+  set next_free 0.0
+  foreach place [lsort -integer -index 1 $pin_places] {
+    lassign $place port x
+    set x [expr {max(double($x) / $dbu, $next_free)}]
+    place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_top] -force_to_die_boundary
+    dict set pin_x $port $x
+    set next_free [expr {$x + $spacing}]
+  }
 }
 
 # Output gates

@@ -4,8 +4,14 @@
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/pipal_tja.v"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/shift.sdc"}]
 set top pipal_tja
 file mkdir $flow_dir/reports
+
+# A layout that must keep another's outline and pins names that layout's DEF.
+# The floorplan then takes the die and every signal pin from it, and scan
+# stitching leaves the scan pins where they are.
+set frozen_def [expr {[info exists ::env(FROZEN_DEF)] ? $::env(FROZEN_DEF) : ""}]
 
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -232,4 +238,22 @@ proc report_corner_slacks {channel} {
       [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
       [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
   }
+}
+
+# Hooks
+# A stage calls flow_hook at fixed points. Where a procedure hook_NAME is
+# defined it runs at the top level and the call returns 1; a stage skips its
+# own step after a hook that takes that step's place.
+proc flow_hook {name} {
+  if {[info procs ::hook_$name] eq ""} {
+    return 0
+  }
+  uplevel #0 ::hook_$name
+  return 1
+}
+
+# A run may name a second settings file, read last, which changes figures
+# above and defines hooks.
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
+  source $::env(FLOW_SETTINGS_EXTRA)
 }

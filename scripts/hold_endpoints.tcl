@@ -44,7 +44,7 @@ run_check hold_endpoints_$mode {
   }
   read_db $check_db
   set ::clock_tree_built 1
-  set sdc [expr {$mode eq "func" ? $sdc_file : "constraints/$mode.sdc"}]
+  set sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
   read_sdc $sdc
   if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
     read_sdc -echo $::env(CHECK_EXTRA_SDC)

@@ -1,5 +1,6 @@
-# Pipal-TJA sign-off settings shared by release 1.0 and its ECO: macros, modes, port budgets
-# that the limits leave to the implementation, scan and crossings
+# Pipal-TJA sign-off settings shared by release 1.0, its ECO and the 1.4 GHz speed grade:
+# macros, port budgets that the limits leave to the implementation, scan and crossings. Each
+# configuration names its own modes, since the constraints hold its period.
 
 # The kit's key bank and pair buffer, simulated by the project's models
 [[macro]]
@@ -9,15 +10,6 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Port budgets that the limits leave to the implementation: every port in
 # shift mode keeps its functional budget, and the scan pins get a fifth of

@@ -2,6 +2,15 @@
 include = ["signoff/pipal_tja.limits.toml", "signoff/pipal_tja.common.toml"]
 design = "design.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The layout folder can be pointed at a trial run with -D flow=build/NAME
 [vars]
 flow = "build/flow"

@@ -3,6 +3,15 @@
 include = ["signoff/pipal_tja.limits.toml", "signoff/pipal_tja.common.toml"]
 design = "build/eco/src/design.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [vars]
 flow = "build/eco/flow"
 
