@@ -127,21 +127,24 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
 	@test -s $@
 
 # Hand-off views
-# RELEASE picks the layout. Release 1.1 is the ECO in build/eco/flow, written to build/views, and
-# release 1.0 is the main flow's layout, written to build/views_1.0. The abstract and each corner's
-# timing model come from sessions of their own, and the netlist, parasitics, GDS and constraints are
-# copied beside them, each only when its content changed.
+# RELEASE picks the layout. Release 1.1 is the ECO in build/eco/flow, written to build/views,
+# release 1.0 is the main flow's layout, written to build/views_1.0, and release 1.2 is the 1.4 GHz
+# speed grade in build/s1400/flow, written to build/views_1.2 with its own constraints. The abstract
+# and each corner's timing model come from sessions of their own, and the netlist, parasitics, GDS
+# and constraints are copied beside them, each only when its content changed.
 RELEASE ?= 1.1
-ifeq ($(filter 1.0 1.1,$(RELEASE)),)
-$(error RELEASE must be 1.0 or 1.1, not '$(RELEASE)')
+ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+$(error RELEASE must be 1.0, 1.1 or 1.2, not '$(RELEASE)')
 endif
-VIEWS_FLOW_DIR ?= $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR),build/eco/flow)
-VIEWS_DIR ?= $(if $(filter 1.0,$(RELEASE)),build/views_1.0,build/views)
+VIEWS_FLOW_DIR ?= $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR),$(if $(filter 1.2,$(RELEASE)),build/s1400/flow,build/eco/flow))
+VIEWS_DIR ?= $(if $(filter 1.1,$(RELEASE)),build/views,build/views_$(RELEASE))
+VIEWS_FUNC_SDC := $(if $(filter 1.2,$(RELEASE)),constraints/func_1400.sdc,$(FLOW_SDC))
+VIEWS_SHIFT_SDC := $(if $(filter 1.2,$(RELEASE)),constraints/shift_1400.sdc,constraints/shift.sdc)
 VIEWS_THREADS ?= 2
 VIEWS_FILES := pipal_tja.lef pipal_tja_ss.lib pipal_tja_ff.lib pipal_tja.v pipal_tja.spef pipal_tja.gds \
                pipal_tja_func.sdc pipal_tja_shift.sdc pipal_tja_scan.json
 VIEWS_SCAN_REPORT ?= $(VIEWS_FLOW_DIR)/reports/scan_chains.txt
-VIEWS_ENV = FLOW_DIR=$(VIEWS_FLOW_DIR) SDC_FILE=$(FLOW_SDC) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV = FLOW_DIR=$(VIEWS_FLOW_DIR) SDC_FILE=$(VIEWS_FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/MANIFEST.txt
 
@@ -155,7 +158,7 @@ $(VIEWS_DIR)/pipal_tja.lef: $(VIEWS_DIR)/run/lef.inputs
 # The corners' digests come from a pattern rule, so make must be told to keep them.
 .PRECIOUS: $(VIEWS_DIR)/run/%.inputs
 $(VIEWS_DIR)/run/%.inputs: $(VIEWS_FLOW_DIR)/final.odb FORCE
-	$(call flow_stamp,$< $(VIEWS_FLOW_DIR)/final.spef $(FLOW_COMMON) flow/views.tcl,$* $(VIEWS_THREADS) $(LAYPNR_VERSION))
+	$(call flow_stamp,$< $(VIEWS_FLOW_DIR)/final.spef flow/settings.tcl $(VIEWS_FUNC_SDC) /opt/signoff/sdc.tcl flow/views.tcl,$* $(VIEWS_THREADS) $(LAYPNR_VERSION))
 
 $(VIEWS_DIR)/pipal_tja_ss.lib: private FLOW_ENV = $(VIEWS_ENV) VIEW=ss
 $(VIEWS_DIR)/pipal_tja_ff.lib: private FLOW_ENV = $(VIEWS_ENV) VIEW=ff
@@ -178,11 +181,14 @@ $(VIEWS_DIR)/pipal_tja.spef: $(VIEWS_FLOW_DIR)/final.odb FORCE
 $(VIEWS_DIR)/pipal_tja.gds: $(VIEWS_FLOW_DIR)/final.gds FORCE
 	$(call views_copy,$<)
 
-$(VIEWS_DIR)/pipal_tja_%.sdc: constraints/%.sdc FORCE
+$(VIEWS_DIR)/pipal_tja_func.sdc: $(VIEWS_FUNC_SDC) FORCE
+	$(call views_copy,$<)
+
+$(VIEWS_DIR)/pipal_tja_shift.sdc: $(VIEWS_SHIFT_SDC) FORCE
 	$(call views_copy,$<)
 
 # Scan description, traced in the routed netlist and checked against the scan report
-SCAN_DESCRIPTION_INPUTS = $(VIEWS_FLOW_DIR)/final.v $(VIEWS_SCAN_REPORT) constraints/func.sdc constraints/shift.sdc \
+SCAN_DESCRIPTION_INPUTS = $(VIEWS_FLOW_DIR)/final.v $(VIEWS_SCAN_REPORT) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) \
                           scripts/scan_description.py scripts/check_common.py
 
 $(VIEWS_DIR)/run/scan.inputs: $(VIEWS_FLOW_DIR)/final.v FORCE
@@ -190,7 +196,7 @@ $(VIEWS_DIR)/run/scan.inputs: $(VIEWS_FLOW_DIR)/final.v FORCE
 
 $(VIEWS_DIR)/pipal_tja_scan.json: $(VIEWS_DIR)/run/scan.inputs
 	python3 scripts/scan_description.py --netlist $(VIEWS_FLOW_DIR)/final.v --scan-report $(VIEWS_SCAN_REPORT) \
-	  --shift-sdc constraints/shift.sdc --func-sdc constraints/func.sdc --out $@ || { rm -f $@; exit 1; }
+	  --shift-sdc $(VIEWS_SHIFT_SDC) --func-sdc $(VIEWS_FUNC_SDC) --out $@ || { rm -f $@; exit 1; }
 
 # Manifest
 # It is written on every run, after every other view, so that it names the commit in use.
@@ -245,7 +251,7 @@ check-views-scan-fail: views
 	$(call views_expect_fail,scan_dropped,$(VIEWS_CHECK) --scan $(VIEWS_DIR)/run/failing/scan_dropped.json \
 	  --out $(VIEWS_DIR)/run/failing/scan_dropped,^FAIL scan chain 7\b)
 
-OTHER_RELEASE = $(if $(filter 1.0,$(RELEASE)),1.1,1.0)
+OTHER_RELEASE = $(if $(filter 1.1,$(RELEASE)),1.0,1.1)
 
 check-views-manifest-fail: views
 	@mkdir -p $(VIEWS_DIR)/run/failing
