@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/pipal_tja.toml
 ECO_CONFIG := signoff/pipal_tja_eco.toml
+S1400_CONFIG := signoff/pipal_tja_1400.toml
 .DEFAULT_GOAL := all
 SIGNOFF_JOBS ?= 8
 
@@ -11,10 +12,12 @@ include tools/checks.mk
 include tools/eco.mk
 include tools/speed.mk
 
-.PHONY: all bench eco-bench mutants early test signoff signoff-scripts signoff-scripts-1.0 signoff-scripts-1.1
+.PHONY: all bench eco-bench s1400-bench mutants early test signoff signoff-scripts signoff-scripts-1.0 \
+  signoff-scripts-1.1 signoff-scripts-1.2
 
-# Release 1.0 from the frozen RTL, and release 1.1 as an ECO on its routed database
-all: gds eco-gds
+# Release 1.0 from the frozen RTL, release 1.1 as an ECO on its routed database, and release 1.2,
+# the 1.4 GHz speed grade of release 1.1 in its outline
+all: gds eco-gds s1400-gds
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -27,6 +30,10 @@ eco-bench-checks ring-period-fault ring-period-fault-fail: eco-src
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_bench
 
+# The patched testbench on the patched RTL at the speed grade's period
+s1400-bench: $(S1400_DESIGN)
+	signoff run $(S1400_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/s1400_bench
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
@@ -38,12 +45,13 @@ early: $(FLOW_DIR)/3_place.def
 test:
 	sh scripts/run_checks.sh
 
-# Whole sign-off of both releases, then the project's own checks on both layouts
+# Whole sign-off of the three releases, then the project's own checks on the three layouts
 # Each layout's checks read the parasitics of its own sign-off run.
-signoff: gds eco-gds
+signoff: gds eco-gds s1400-gds $(S1400_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_eco || status=1; \
+	signoff run $(S1400_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_1400 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
@@ -53,6 +61,7 @@ signoff-scripts:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-scripts-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-1.2 || status=1; \
 	exit $$status
 
 signoff-scripts-1.0: gds
@@ -70,5 +79,17 @@ signoff-scripts-1.1: eco-gds
 	    CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.txt \
 	    CHECK_DB=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_FLOW_DIR)/checks CHECK_DESIGN=$(ECO_SRC)/design.json \
 	    || { echo "release 1.1 $$target: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# The speed grade's checks read its own constraints in both modes.
+signoff-scripts-1.2: s1400-gds $(S1400_DESIGN)
+	@status=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  SDC_FILE=$(S1400_SDC) SHIFT_SDC_FILE=$(S1400_SHIFT_SDC) \
+	  $(MAKE) --no-print-directory $$target CHECK_SPEF=build/signoff/pipal_tja_1400/parasitics \
+	    CHECK_NETLIST=$(S1400_FLOW_DIR)/final.v SCAN_REPORT=$(S1400_FLOW_DIR)/reports/scan_chains.txt \
+	    CHECK_DB=$(S1400_FLOW_DIR)/final.odb CHECKS_DIR=$(S1400_FLOW_DIR)/checks CHECK_DESIGN=$(S1400_DESIGN) \
+	    || { echo "release 1.2 $$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status

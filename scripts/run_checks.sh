@@ -27,6 +27,7 @@ step eco_bench make eco-bench
 step eco_bench_checks make eco-bench-checks
 step ring_period_fault make ring-period-fault
 step ring_period_fault_fail make ring-period-fault-fail
+step speed_grade_bench make s1400-bench
 step synthesis make synth
 step placement make place
 step floorplan_check make check-floorplan
