@@ -393,3 +393,82 @@ whole sign-off is run close2.
        parameter is identical to the one built with 9.
      - ``make check-scripts-fail``, ``make synth``
      - fixed
+
+Review of the 1.4 GHz speed grade
+---------------------------------
+
+These findings on the plan's section Speed grade at 1.4 GHz came before the
+speed grade's layout was started. Each has its fix in *Pipal-TJA
+specification*, section Speed grade at 1.4 GHz, or in the speed grade's
+configuration, and the run that shows it. The layout is the speed grade's
+first (runs/s1400_1.rst), judged by its whole sign-off (run
+s1400_signoff1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - serious
+     - FF hold was not in the speed grade's table. Nine of release 1.1's ten
+       worst FF hold endpoints are scan hops at 13.5 to 14.9 ps, and an SDFHx1
+       launch flop moved to SLVT is 4 to 10 ps faster at FF, which would take
+       a hop under the 10 ps that the block hands the chip.
+     - The table holds the hand-over of 10 ps at FF in func and shift. The
+       speed grade's settings bar SLVT flops in every stage (release 1.1 had
+       58), and hold is repaired to 16 ps as before.
+     - ``make hold-endpoints`` on the speed grade's layout with sign-off's
+       FF parasitics: 13.2 ps in func and in shift, worst a key bank data
+       pin, then scan hops from 13.6 ps; no SLVT flop among 4,687 SLVT cells
+     - passes
+   * - S2
+     - serious
+     - The outline and pins were held only by a ``[frozen]`` table in the
+       project's own configuration, so a die of 170.0 x 120.4 um or a moved
+       ``core_clk`` pin passed every locked limit.
+     - The speed grade's locked limits carry the ``[frozen]`` table against
+       release 1.1's final DEF (ports, pins, pin order, outline, M8, M9, V7,
+       V8). The floorplan takes the die and every signal pin shape from that
+       DEF, and scan stitching leaves the scan pins where they are.
+     - sign-off ``frozen`` in the whole run (run s1400_signoff1): 8 of 8
+       items
+     - passes
+   * - S3
+     - minor
+     - The plan named three failing classes, but every endpoint under
+       +119 ps at 1.2 GHz fails at first, the reset stretch counter among
+       them.
+     - The work is sized from the count of release 1.1's SS endpoints under
+       +119 ps, by class.
+     - ``scripts/timing_classes.tcl``: 819 endpoints on release 1.1, by
+       class, and the first placed timing at 714.285 ps, by class, with
+       none failing (runs/s1400_1.rst)
+     - passes
+   * - S4
+     - minor
+     - ``out_tready`` into the egress beat logic needed 19% of its logic
+       delay, more than an SLVT swap alone gives.
+     - A registered ``out_tready`` with a two-entry skid buffer was named as
+       the likely RTL change, to be made only if a placed report showed the
+       class failing.
+     - the class's placed and routed timing after the Vt plan: none under
+       +50 ps at placement, +42.4 ps on the final layout (runs/s1400_1.rst);
+       no RTL change was made and none was reviewed
+     - passes
+   * - S5
+     - minor
+     - The crossing and reset-pin bounds of one core period are in no limits
+       file, so an SDC left at 833.333 ps would pass, and an SDC that rounds
+       the period to 714.286 ps breaks the period limit.
+     - The speed grade's SDC files write the core period once, as 714.285 ps,
+       and derive the crossing and reset-pin bounds in both modes and the
+       scan pins' fifth from it.
+     - constraints/func_1400.sdc and shift_1400.sdc, read against the plan;
+       sign-off ``sdc`` (run s1400_signoff1, 21 of 21 items)
+     - passes

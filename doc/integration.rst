@@ -19,6 +19,14 @@ and the supply layers of release 1.0, so every figure here is that of release
 ``build/views_1.0``. The LEF that ``make views`` writes is always the
 authority.
 
+Release 1.2 is the 1.4 GHz speed grade of release 1.1, for chips whose
+channels run DDR5-5600: the same function, RTL and ``REVISION`` byte
+(``8'h02``), laid out anew at a ``core_clk`` period of 714.285 ps in release
+1.1's outline, pins, pin order and M8 and M9 grid, so that it drops into the
+same place. Section Speed grade at 1.4 GHz restates for it every figure that
+these notes give in core cycles or at 1.2 GHz. ``make views RELEASE=1.2``
+writes its views into ``build/views_1.2``.
+
 Views
 -----
 
@@ -281,6 +289,104 @@ period, so at a period T the chip may instead take up to T - 0.6 ns outside an
 input and T - 2.2 ns outside an output, counting 120 ps of uncertainty as the
 block does, and the wire between two copies may take up to T - 2.7 ns (1.3 ns
 at 4 ns, 37.3 ns at 40 ns). The minimum delays stay 0.
+
+Speed grade at 1.4 GHz
+----------------------
+
+Release 1.2 keeps everything in these notes that does not name the core
+period: the outline and every pin (held by the speed grade's locked
+``[frozen]`` table against release 1.1's final DEF), the M9 supply pins, the
+ring and its 4 ns sign-off, the port budgets outside the block, scan, the
+SRAMs and the 10 ps of hold that the block hands over. What follows replaces
+the figures that depend on the core period. Measured figures come from the
+speed grade's whole sign-off (run s1400_signoff1) and the project's scripts
+on the same layout with sign-off's parasitics (runs/s1400_1.rst).
+
+================================  ==================  ==================
+item                              releases 1.0, 1.1   release 1.2
+================================  ==================  ==================
+``core_clk``                      1.2 GHz,            1.4 GHz,
+                                  833.333 ps          714.285 ps
+channel                           DDR5-4800           DDR5-5600
+scan pins on ``core_clk``, func   167 ps outside      142.857 ps outside
+reset pins and crossings, both    833 ps              714.285 ps
+modes (``set_max_delay``)
+shortest reset pulse on           3.3 ns              2.9 ns
+``core_rst_n`` (4 cycles)
+core reset flag (at least 130     108.3 ns            92.9 ns
+core cycles)
+longest ``ring_clk`` period that  53.7 ns             46.0 ns
+keeps the counter copies
+``CORE_IN_RESET`` after a short   about 109 ns        about 93 ns
+core reset, and the window in     (27 ``ring_clk``    (23 ``ring_clk``
+which a ``START`` is dropped      cycles at 250 MHz)  cycles at 250 MHz,
+                                                      2 or 3 at 25 MHz)
+================================  ==================  ==================
+
+The ring period bound is derived as in *Pipal-TJA interface*, section Resets:
+the flag of at least 130 core cycles lasts 92.9 ns, and must outlast two ring
+periods by one core period (the crossing bound, 714 ps) and about 50 ps of
+capture apertures, which holds up to (92.9 - 0.8) / 2 = 46.0 ns. The rule of
+4 to 40 ns stands, with 6 ns of margin. ``CORE_RESET_SEEN`` holds up to a
+period of about 93 ns. The bench runs ``core_reset`` at ring periods of 4,
+12, 16 and 40 ns with ``core_clk`` at 714 ps, on the RTL and on both
+netlists (sign-off ``bench`` and ``gatesim``, run s1400_signoff1).
+
+The latency bounds of *Pipal-TJA interface*, section Latency across the
+clocks, in nanoseconds at 714.285 ps:
+
+================================  ==========================================  =========================  =======  ========
+from                              until                                       at most                    at 4 ns  at 40 ns
+================================  ==========================================  =========================  =======  ========
+``START`` executed by the ring    the core captures the configuration and     4 ``core_clk`` cycles      2.9 ns   2.9 ns
+                                  starts the job
+``START`` executed by the ring    ``BUSY`` reads 1                            2 ``ring_clk`` and         11.6 ns  83.6 ns
+                                                                              5 ``core_clk`` cycles
+``START`` executed by the ring    ``START_PENDING`` reads 0                   5 ``ring_clk`` and         27.1 ns  207.1 ns
+                                                                              10 ``core_clk`` cycles
+a status bit changes in the core  the ring reads the new value                2 ``ring_clk`` and         8.7 ns   80.7 ns
+                                                                              1 ``core_clk`` cycle
+last beat of a job transferred    ``BUSY`` reads 0 and ``DONE`` 1             2 ``ring_clk`` and         9.4 ns   81.4 ns
+                                                                              2 ``core_clk`` cycles
+last beat of a job transferred    the counter copies hold the job's figures   4 ``ring_clk`` and         17.4 ns  161.4 ns
+                                                                              2 ``core_clk`` cycles
+last beat of a job transferred    a ``START`` pending behind the job starts   4 ``ring_clk`` and         20.3 ns  164.3 ns
+                                  the next one                                6 ``core_clk`` cycles
+the core takes a reset            ``CORE_RESET_SEEN`` reads 1                 3 ``ring_clk`` and         12.7 ns  120.7 ns
+                                                                              1 ``core_clk`` cycle
+================================  ==========================================  =========================  =======  ========
+
+Clock latency
+~~~~~~~~~~~~~
+
+``core_clk`` reaches its 15,084 register and SRAM clock pins 219.3 to
+229.8 ps after the pin at SS (late, with the block's 5% derate; skew
+10.5 ps) and 143.6 to 153.7 ps at FF (10.1 ps), read by ``make clock-trace``
+on sign-off's parasitics. Sign-off reads a mean arrival at the registers of
+206.2 ps at SS and 137.9 ps at FF, without derates, and its port budgets
+count from that mean. ``ring_clk`` reaches its 392 registers 126.5 to
+129.3 ps after the pin at SS (the flow's own report on its extraction).
+
+The chip balances its tree against the timing models of release 1.2. For a
+20 ps clock slew at the pin they give ``core_clk`` a clock-tree path of
+184.5 ps (early) to 206.4 ps (late) at SS and 124.6 to 141.0 ps at FF, and
+``ring_clk`` 101.6 to 109.6 ps at SS and 67.0 to 72.7 ps at FF. The
+``core_clk`` paths lie within 4 ps of release 1.1's and the ``ring_clk``
+paths about 17 ps below them at SS, so a chip that swaps the speed grade in
+balances its trees again. The views check found minimum periods of 684.4 ps (SS) and
+397.0 ps (FF) on ``core_clk`` and 878.9 and 490.4 ps on ``ring_clk``, and the
+egress output nearest between the corners to be ``out_tdata[38]``, with
+344.1 ps of clock to output at SS and 204.4 ps at FF.
+
+Hold, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The worst hold slack at FF is 13.2 ps in func and in shift (``make
+hold-endpoints``), at a key bank data pin, with scan hops from 13.6 ps; the
+speed grade has no SLVT flop. On the workload, sign-off estimated 73.0 mW at
+TT, 54.4 mW of it in the SRAMs (their 3.5 and 4.7 mW estimates) and
+0.87 mW leakage, and a static drop of 1.53% on VDD and 0.85% on VSS, both at
+the lower pair buffer macro.
 
 Resets
 ------

@@ -637,6 +637,61 @@ pass). The 54% starting utilization gave a die of 181.008 x 113.130 um
 on, every RTL change names the report, review finding or failing test that
 calls for it, and coverage is checked at every landing.
 
+Speed grade at 1.4 GHz
+----------------------
+
+A chip for DDR5-5600 channels clocks ``core_clk`` at half the channel's
+2.8 GHz, 1.4 GHz. The speed grade is a second implementation of release 1.1:
+the same RTL (rtl/ with the patch in eco/), function, outline, pins, pin order
+and M8 and M9 supply grid, so that the chip can drop it into the same place.
+Its locked limits hold the outline against release 1.1's final DEF. Its own
+constraints are constraints/func_1400.sdc and constraints/shift_1400.sdc, in
+which the core period is written once and every bound below is derived from
+it.
+
+=================================  =====================  =====================
+item                               1.2 GHz                1.4 GHz
+=================================  =====================  =====================
+core period                        833.333 ps             714.285 ps
+setup uncertainty                  25 ps                  25 ps
+inside share of an ingress path    408.3 ps               289.3 ps
+(period - 400 ps - uncertainty)
+inside share of an egress path     433.3 ps               314.3 ps
+(period - 375 ps - uncertainty)
+scan pins on ``core_clk`` in func  167 ps (a fifth)       142.857 ps (a fifth)
+scan pins in shift                 1.0 ns of 5 ns         1.0 ns of 5 ns
+crossings and reset pins, both     833.333 ps             714.285 ps
+modes
+``ring_clk`` and its ports         4 ns; 3.4 / 1.8 ns     unchanged
+shortest reset pulse (4 cycles)    3.3 ns                 2.9 ns
+core reset flag (130 cycles)       108.3 ns               92.9 ns
+longest ``ring_clk`` period that   53.7 ns                46.0 ns
+keeps the counter copies
+hold handed to the chip at FF      10 ps                  10 ps, func and shift
+macro power estimates              3 and 4 mW             3.5 and 4.7 mW
+=================================  =====================  =====================
+
+The period limit 0.714285 ns is the longest period allowed, so the SDC writes
+714.285 ps as it stands: a period rounded to 714.286 ps would be longer than
+the limit. The crossing and reset-pin bounds are the project's own design
+figure, one core period, and are not in a limits file.
+
+The ring period bound follows *Pipal-TJA interface*, section Resets: the flag
+lasts at least 130 core cycles, 92.9 ns at 714.285 ps, and must outlast two
+ring periods by one core period (the bound of a crossing) and about 50 ps of
+capture apertures, 0.8 ns together, which holds up to
+(92.9 - 0.8) / 2 = 46.0 ns. The range of 4 to 40 ns keeps 6 ns of margin.
+
+At 1.2 GHz 819 of release 1.1's SS endpoints had less than +119 ps, the
+difference of the two periods, on the flow's own extraction of its final
+layout, with the grid compare into the row vectors, ``out_tready`` into the
+egress beat logic, the stall flags to their enables and the reset stretch
+counter among them (runs/s1400_1.rst, by class). They are the size of the
+closure work: synthesis at the new period, SLVT on logic and clock buffers
+within the 25% limit, with the flops kept off SLVT for hold, then sizing and
+placement. An RTL change (a registered ``out_tready`` behind a two-entry skid
+buffer) stays in reserve for a class that the implementation cannot close.
+
 Verification
 ------------
 

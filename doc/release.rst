@@ -2,11 +2,105 @@ Pipal-TJA releases
 ==================
 
 Each release of the ``pipal_tja`` hard macro is named by its commit, and it
-is built and judged as a whole. Release 1.1 is the current one. Release 1.0
-stays buildable, because release 1.1 is an ECO on its routed database and
-``make`` rebuilds that database from the frozen RTL. *Pipal-TJA integration*
-tells the chip how to place, clock, power and constrain the block, and
-*Pipal-TJA interface* describes its ports and registers.
+is built and judged as a whole. Release 1.2 is the current one: the 1.4 GHz
+speed grade of release 1.1, for chips with DDR5-5600 channels. Release 1.1
+stays the 1.2 GHz part, and release 1.0 stays buildable, because release 1.1
+is an ECO on its routed database and ``make`` rebuilds that database from
+the frozen RTL. ``make signoff`` builds and judges all three. *Pipal-TJA
+integration* tells the chip how to place, clock, power and constrain the
+block, and *Pipal-TJA interface* describes its ports and registers.
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds this section. It has release 1.1's function, RTL
+and ``REVISION`` byte (``8'h02``), and a new layout closed at a ``core_clk``
+period of 714.285 ps (1.4 GHz) in release 1.1's outline, pins, pin order and
+M8 and M9 supply grid, so that it drops into release 1.1's place.
+
+- Constraints: ``constraints/func_1400.sdc`` and ``shift_1400.sdc``, with
+  the core period written once and the crossing and reset-pin bounds at one
+  core period in both modes (*Pipal-TJA specification*, section Speed grade
+  at 1.4 GHz).
+- Layout: synthesis of the patched RTL at the new period by the same script,
+  then the project's flow with release 1.1's die and pins copied from its
+  final DEF and SLVT flops barred. It closed on this first implementation
+  attempt; no RTL change was needed (runs/s1400_1.rst).
+- Sign-off: ``signoff/pipal_tja_1400.toml``, whose locked limits hold the
+  outline, pins, pin order and M8, M9, V7 and V8 against release 1.1's
+  final DEF.
+
+The whole sign-off of ``signoff/pipal_tja_1400.toml`` on the release layout
+gave SIGNOFF PASS with 29 checks passed, the frozen check and the goals
+among them (run s1400_signoff1, runs/s1400_signoff1_report.txt). Every
+figure below names the run that measured it.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have typical views only, so every figure that involves their
+timing or power is an estimate.
+
+=========================================  =====================  ==============================  ==============
+target                                     limit                  measured                        run
+=========================================  =====================  ==============================  ==============
+setup, func, SS 0.63 V 100 C, 714.285 ps   slack >= 0             +28.8 ps                        s1400_signoff1
+setup, shift, SS                           slack >= 0             +445.3 ps                       s1400_signoff1
+hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.2 ps                        s1400_signoff1
+hold, SS                                   slack >= 0             +42.3 ps                        s1400_signoff1
+ring clock period                          4 to 40 ns             flag holds up to 46.0 ns;       s1400_signoff1
+                                                                  ``core_reset`` passes at 4,
+                                                                  12, 16 and 40 ns
+port budgets                               sign-off sdc check     21 of 21 items                  s1400_signoff1
+outline, pins, pin order, M8, M9, V7, V8   frozen against         0 changes                       s1400_signoff1
+                                           release 1.1
+die area                                   <= 20,477.5 um2        20,477 um2 (181.008 x 113.130)  s1400_signoff1
+core_clk insertion, SS, late               <= 350 ps              229.8 ps                        s1400_1
+core_clk skew, SS                          <= 80 ps               10.5 ps                         s1400_1
+SLVT share of cells                        <= 25%                 9.4% (4,687), no flop           s1400_1
+hold handed over at FF, func and shift     >= 10 ps               13.2 ps, 13.2 ps                s1400_1
+static IR drop, VDD and VSS (estimate)     <= 3%                  1.53%, 0.85%                    s1400_signoff1
+DRC                                        no rule beyond stock   0 markers                       s1400_signoff1
+LVS, routing                               clean                  clean                           s1400_signoff1
+equivalence to synthesis and RTL           proved                 proved                          s1400_signoff1
+placed cells                               about 50,000           49,652                          s1400_signoff1
+throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         s1400_signoff1
+egress ready half the time                 no pair lost or        0 lost, 0 duplicate,            s1400_signoff1
+                                           duplicated             stall duty 30.8%
+bench coverage, lines and branches         >= 90%                 100%, 100%                      s1400_signoff1
+mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              s1400_signoff1
+power on the workload (estimate)           none                   73.0 mW, leakage 0.87 mW        s1400_signoff1
+=========================================  =====================  ==============================  ==============
+
+The two fixed one-cycle paths meet at 714.285 ps with no timing exception:
+the key broadcast with +377.5 ps of setup slack at SS over 288 endpoints,
+and the almost-full flags with +66.4 ps over 191 clock-gate enables, 158
+register D pins and 36 key bank input pins (run s1400_1, project script).
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views RELEASE=1.2`` writes the speed grade's hand-off set into
+``build/views_1.2/``: GDS, LEF abstract, Liberty at SS and at FF timed at
+714.285 ps, the routed netlist, SPEF, the SDC of both modes (the speed
+grade's), the scan chain description and a manifest naming release 1.2 and
+the commit. ``make check-views RELEASE=1.2`` checks it. The LEF abstract has
+release 1.1's outline and pins; the timing models and the clock-tree paths
+that the chip balances against are new (*Pipal-TJA integration*, section
+Speed grade at 1.4 GHz).
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAMs have typical views only. Their timing carries a 10% derate, and
+  their power is the specification's estimates scaled to 1.4 GHz (3.5 and
+  4.7 mW).
+- The DRC deck checks 46 of the 228 windows a draw, and release 1.2 was
+  judged on the default draw.
+- The surviving mutant of the merge and the ring periods that were not
+  simulated are as in release 1.1.
+- Hold at the chip's flat timing was not measured. The block hands over at
+  least 10 ps at FF for it.
 
 Release 1.1
 -----------

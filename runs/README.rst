@@ -34,9 +34,14 @@ drc_recount         6419fb2   DRC, 16 seeds     --        --      --       --   
                               redrawn (1.0)
 eco_drc_seeds2      6419fb2   DRC, 11 seeds     --        --      --       --         0       --
                               (1.1)
+s1400_1             cd42654   speed grade,      +29.0     0       +13.8    0          --      9,039
+                              GDS, flow
+s1400_signoff1      cd42654   speed grade,      +28.8     0       +13.2    0          0       9,039
+                              whole sign-off
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
-others are from the timer on placement (``place8``) or from sign-off on
-extracted parasitics. The cell area excludes macros (1,966 um2), taps and
+others are from the timer on placement (``place8``), from the flow's own
+extraction (``s1400_1``) or from sign-off on extracted parasitics. Runs of
+the speed grade (``s1400_*``) are at 714.285 ps, the others at 833.333 ps. The cell area excludes macros (1,966 um2), taps and
 fill.

@@ -23,6 +23,30 @@ pipal_tja,setup_slack_ns,0.043144
 pipal_tja,synth_cells,44206
 pipal_tja,timed_endpoints,63284
 pipal_tja,wire_length_um,269020
+pipal_tja_1400,bench_burst_stall_cycles,1784
+pipal_tja_1400,bench_duplicate_pairs,0
+pipal_tja_1400,bench_lost_pairs,0
+pipal_tja_1400,bench_pair_cycles,1055.9
+pipal_tja_1400,bench_row_zero_pair_cycles,1056
+pipal_tja_1400,bench_row_zero_stall_cycles,0
+pipal_tja_1400,bench_short_outer_pair_cycles,792
+pipal_tja_1400,bench_stall_duty_pct,30.8
+pipal_tja_1400,bench_two_row_pair_cycles,1056
+pipal_tja_1400,bench_two_row_stall_cycles,0
+pipal_tja_1400,bench_workload_stall_cycles,0
+pipal_tja_1400,cell_area_um2,9039.45
+pipal_tja_1400,core_area_um2,19225.4
+pipal_tja_1400,die_area_um2,20477.4
+pipal_tja_1400,excepted_endpoints,1208
+pipal_tja_1400,exceptions,16
+pipal_tja_1400,hold_slack_ns,0.013214
+pipal_tja_1400,max_delays_ns,0.714285
+pipal_tja_1400,period_ns,0.714285
+pipal_tja_1400,power_mw,73.0448
+pipal_tja_1400,setup_slack_ns,0.028823
+pipal_tja_1400,synth_cells,45669
+pipal_tja_1400,timed_endpoints,63292
+pipal_tja_1400,wire_length_um,272295
 pipal_tja_eco,bench_burst_stall_cycles,1779
 pipal_tja_eco,bench_duplicate_pairs,0
 pipal_tja_eco,bench_lost_pairs,0

@@ -7,103 +7,99 @@ in on a 128-bit AXI4-Stream, sit in four 256x32 key banks, and are compared
 on a grid of 9 x 8 cells under one of EQ, NE, LT, LE, GT or GE, signed or
 unsigned. Row FIFOs and a merge put up to two pairs per cycle in order, and a
 pair buffer of two 128x64 register files feeds the 128-bit egress stream. The
-core runs at 1.2 GHz on `core_clk`, and a daisy-chained register ring on
+core runs at 1.2 GHz on `core_clk` (releases 1.0 and 1.1) or at 1.4 GHz
+(release 1.2, the speed grade), and a daisy-chained register ring on
 `ring_clk` (25 to 250 MHz, asynchronous) programs it.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.2](doc/layout.png)
 
-This is release 1.1 of the block, commit 9209db3. It is release 1.0
-(commit bd1145d) with two changes made as an ECO on 1.0's routed database:
-the ring clock may now run at any period from 4 to 40 ns (250 to 25 MHz),
-because the core stretches its reset flag by 127 core cycles instead of 31,
-and the low byte of `ID` (`REVISION`) reads `8'h02`. The ECO copied 33 gates
-and 2 registers into the layout, swept 22 cells of the old logic, moved no
-cell of release 1.0 and rerouted 129 nets. Its figures come from
-`make signoff` on a clean clone of that commit (run `clean2`), which rebuilt
-release 1.0 and the ECO and judged both; the release run of the ECO
-configuration (`--release`, run `release2`) gave SIGNOFF PASS with nothing
-open. Later commits on main add run records and mend documents, and one
-mends the ECO stage for tie cells, which release 1.1's patch does not use;
-the stage still builds the same final DEF.
+This is release 1.2 of the block: the 1.4 GHz speed grade of release 1.1
+for DDR5-5600 channels. It is release 1.1's RTL and function (the patch in
+eco/ on top of rtl/, `REVISION` still `8'h02`) laid out anew at a `core_clk`
+period of 714.285 ps, in release 1.1's outline, pins, pin order and M8/M9
+supply grid, so that a chip can drop it into release 1.1's place. It closed
+on its first implementation attempt, synthesis at the new period with SLVT
+allowed on logic and clock buffers, with no RTL change. Releases 1.0
+(commit bd1145d) and 1.1 (commit 9209db3, an ECO on 1.0's routed database)
+stay as they were: `make signoff` rebuilds all three, to the same final DEFs
+for 1.0 and 1.1, and judges all three.
 doc/release.rst is the page for chip integration, with the commit and the
-run behind every figure, and keeps release 1.0's figures.
+run behind every figure, and keeps releases 1.0's and 1.1's figures.
 
 ## Targets and results
 
-Figures come from run `clean2` (runs/clean2.rst) and from the project's
-scripts on the same layout with sign-off's parasitics. The SRAMs have
-typical views only, so every figure that involves their timing or power is
-an estimate.
+Release 1.2's figures come from the whole sign-off of its configuration,
+`signoff/pipal_tja_1400.toml` (run `s1400_signoff1`, runs/s1400_1.rst), and
+the project's scripts on the same layout with sign-off's parasitics; release
+1.1's from run `clean2` (runs/clean2.rst). The SRAMs have typical views
+only, so every figure that involves their timing or power is an estimate.
 
-| target | limit | measured | status |
-|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 25 ps | slack >= 0 | +43.1 ps (func), +527 ps (shift) | met |
-| hold, SS and FF, 10 ps | slack >= 0 | +13.5 ps (FF, both modes), +36.6 ps (SS) | met |
-| ring_clk 250 MHz, 120 ps, signed off at 4 ns | slack >= 0 | included in the rows above | met |
-| ring_clk period range (1.1) | 4 to 40 ns | flag holds up to 53.7 ns; `core_reset` passes at 4, 12, 16 and 40 ns on the RTL and both netlists | met |
-| port budgets (ingress 400 ps, egress 375 ps, ring 3.4 / 1.8 ns) | sign-off sdc check | 21 of 21 items | met |
-| core clock insertion, SS (project script) | <= 350 ps | 238.9 ps max, 230.7 ps mean | met |
-| core clock skew, SS (project script) | <= 80 ps | 13.9 ps | met |
-| SLVT share of cells (project script) | <= 25% | 5.0% (2,441 of 48,607) | met |
-| outline | die 1.6 x height, 54% at start; die area <= 20,477.5 um2 | 181.008 x 113.130 um (20,477 um2), kept by the ECO | met |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, supply pins on M9; M8, M9, V7, V8 frozen | met |
-| static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | met |
-| DRC | no rule beyond a stock block's | 0 markers, default draw and 16 seeds, 30 of the ECO's 31 windows | met |
-| LVS, routing | clean | clean, 0 router violations | met |
-| equivalence, ECO netlist | to the patched synthesis and the patched RTL | proved (sign-off equiv and rtl) | met |
-| frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree, M8/M9 | 0 changes beyond the 24 listed cells | met |
-| ECO goals (from the patch) | added <= 49, removed <= 78, moved 0, resized 0, rerouted <= 142 | 35, 22, 0, 0, 129 | met |
-| throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 (`FIGURE pair_cycles`, RTL and routed netlist) | met |
-| egress ready half the time | no lost or duplicate pair | 0 lost, 0 duplicate, stall duty 30.81% (RTL and routed netlist) | met |
-| the two fixed one-cycle paths, no exception (project script) | slack >= 0 | key broadcast +478.0 ps, stall +58.2 ps over 385 endpoints, at SS | met |
-| bench coverage | 90% lines and branches | 100% and 100% | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | met |
-| placed cells | about 50,000 (estimate) | 48,607 | met |
-| power on the workload (estimate) | none | 63.0 mW, 46.6 mW of it in the macros | recorded |
-| hold handed over at FF (project script) | >= 10 ps | 13.5 ps | met |
+| target | limit | release 1.1 at 1.2 GHz | release 1.2 at 1.4 GHz | status (1.2) |
+|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 25 ps | slack >= 0 | +43.1 ps (func), +527 ps (shift) | +28.8 ps (func), +445 ps (shift) | met |
+| hold, SS and FF, 10 ps | slack >= 0 | +13.5 ps (FF), +36.6 ps (SS) | +13.2 ps (FF), +42.3 ps (SS) | met |
+| ring_clk 250 MHz, 120 ps, signed off at 4 ns | slack >= 0 | included above | included above | met |
+| ring_clk period range | 4 to 40 ns | flag holds up to 53.7 ns | flag holds up to 46.0 ns; `core_reset` passes at 4, 12, 16 and 40 ns on the RTL and both netlists | met |
+| port budgets (ingress 400 ps, egress 375 ps, ring 3.4 / 1.8 ns) | sign-off sdc check | 21 of 21 items | 21 of 21 items | met |
+| core clock insertion, SS (project script) | <= 350 ps | 238.9 ps max | 229.8 ps max, 224.2 ps mean | met |
+| core clock skew, SS (project script) | <= 80 ps | 13.9 ps | 10.5 ps | met |
+| SLVT share of cells (project script) | <= 25% | 5.0% (2,441) | 9.4% (4,687 of 49,652), no flop | met |
+| hold handed over at FF, func and shift (project script) | >= 10 ps | 13.5 ps | 13.2 ps, 13.2 ps | met |
+| outline, pins, pin order, M8/M9/V7/V8 | frozen against release 1.1's final DEF | -- | 0 changes (sign-off frozen, 8 of 8) | met |
+| die area | <= 20,477.5 um2 | 20,477 um2 | 20,477 um2 (181.008 x 113.130 um) | met |
+| static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | 1.53% VDD, 0.85% VSS | met |
+| DRC | no rule beyond a stock block's | 0 markers | 0 markers, default draw | met |
+| LVS, routing | clean | clean | clean, 0 router violations | met |
+| equivalence | to its synthesis and to the RTL | proved | proved (sign-off equiv and rtl) | met |
+| throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 | 1,055.9 (`FIGURE pair_cycles`, RTL and both netlists) | met |
+| egress ready half the time | no lost or duplicate pair | 0 lost, 0 duplicate, duty 30.81% | 0 lost, 0 duplicate, stall duty 30.8% (RTL and both netlists) | met |
+| the two fixed one-cycle paths, no exception (project script) | slack >= 0 at 714.285 ps | broadcast +478.0 ps, stall +58.2 ps at 833 ps | broadcast +377.5 ps, stall +66.4 ps over 385 endpoints, SS | met |
+| bench coverage | 90% lines and branches | 100%, 100% | 100%, 100% | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
+| placed cells | about 50,000 (estimate) | 48,607 | 49,652 (45,651 logic cells) | met |
+| power on the workload, TT (estimate) | none | 63.0 mW | 73.0 mW, 54.4 mW of it in the SRAMs, leakage 0.87 mW | recorded |
 
-## What changed from release 1.0
+## What changed from release 1.1
 
-- Function: the core's reset flag lasts at least 130 core cycles (108.3 ns)
-  after a short core reset, against 34 (28.3 ns), so the ring sees it up to a
-  period of 53.7 ns. On release 1.0 a four-cycle core reset at a 40 ns ring
-  period, or at 16 ns near a ring edge, left `PAIR_COUNT`, `CYCLE_COUNT` and
-  `STALL_COUNT` at 0 (runs/ring_period.rst). A `START` that the ring executes
-  within about 109 ns of a short core reset is dropped, as one within about
-  29 ns was in release 1.0.
-- Registers: `ID` bits 7:0 are named `REVISION` and read `8'h02`.
-- Integration rule: the `ring_clk` period must lie between 4 and 40 ns (it
-  was at most 12 ns). Timing stays signed off at 4 ns; doc/integration.rst
-  says why the slower periods need no other check.
-- Layout: 35 cells added, 22 removed, 0 moved or resized, 129 nets
-  rerouted, 48,607 placed cells, scan chain 10 at 1,007 stages. Setup,
-  hold, clock and IR figures are those of release 1.0 to within 1 ps
-  (runs/eco1.rst).
+- Nothing in the function or the RTL. The speed grade's design description
+  is release 1.1's with `core_clk` at 714.285 ps, and every run of release
+  1.1's bench runs at `+period_ns=0.714285`.
+- Constraints: constraints/func_1400.sdc and shift_1400.sdc write the
+  core period once; the crossing and reset-pin bounds are 714.285 ps in both
+  modes, and the scan pins get a fifth of the period (142.857 ps) in func.
+  doc/plan.rst, section Speed grade at 1.4 GHz, derives every changed
+  figure.
+- Layout: a new implementation in release 1.1's outline. The floorplan
+  copies the die and every signal pin from release 1.1's final DEF, scan
+  stitching keeps the scan pins where they are, and SLVT flops are barred
+  so that the scan hops keep their hold (design review S1). 1,005 to 1,006
+  flops a core chain.
+- Integration: a core reset pulse of at least 2.9 ns, a reset flag of
+  92.9 ns that holds the counter copies up to a ring period of 46.0 ns
+  (the 4 to 40 ns rule stands), and the clock-tree paths of the new views
+  (doc/integration.rst, section Speed grade at 1.4 GHz).
 
 ## Closed for this release
 
-- The ring clock may run from a slow reference down to 25 MHz; the bench
-  runs `core_reset` at 4, 12, 16 and 40 ns, on the RTL and on both netlists.
-- The repository has an ECO stage for the next functional change: the patch
-  in eco/, its copy and synthesis, the cone patch (`scripts/eco_cones.py`),
-  the stage on the routed database (`flow/eco_patch.tcl`, `flow/eco_route.tcl`)
-  and its own sign-off configuration with a frozen table and goals.
-- `make views` writes release 1.1's views by default and 1.0's with
-  `RELEASE=1.0`, and the manifest names the release.
+- Every class that release 1.1 left under +119 ps at 1.2 GHz (819
+  endpoints, runs/s1400_1.rst) met at 714.285 ps after synthesis at the new
+  period and the layout's repair; `out_tready` into the egress beat logic,
+  which the plan expected to need a registered `out_tready`, has +42.4 ps.
+- `make views RELEASE=1.2` writes the speed grade's views, timed at
+  714.285 ps, and `make check-views RELEASE=1.2` passes on them.
 
 ## Known limits
 
 These pass, but rest on less than a full check:
 
 - The SRAMs have typical views only, so their timing carries a 10% derate
-  and their power is the specification's 3 and 4 mW plus their Liberty, and
-  every IR and SRAM timing figure is an estimate.
-- The DRC deck checks a sample of the die (46 of 228 windows a run). On
-  release 1.1 the default draw and seeds 5, 8, 10, 11, 18 and 23 to 33 found
-  nothing and reached 30 of the 31 windows that the ECO touched; the window
-  at x 104.8 to 114.3 um, y 84.8 to 94.3 um was never drawn and not checked.
-  On release 1.0, 42 of the 228 windows were never drawn in 17 draws, 27 of
-  them over the SRAMs (runs/drc_seeds.rst).
+  and their power is the specification's estimates (3.5 and 4.7 mW at
+  1.4 GHz) plus their Liberty, and every IR and SRAM timing figure is an
+  estimate.
+- The DRC deck checks a sample of the die (46 of 228 windows a run), and
+  release 1.2 was judged on the default draw. On
+  release 1.1 one window that the ECO touched was never drawn, and on
+  release 1.0 42 windows were never drawn in 17 draws (runs/drc_seeds.rst).
 - One mutant of the first draw survives (the second-bit logic of a group of
   stamp cur + 1 in the merge). The invariant that makes it harmless is
   asserted in every bench run by the bench checks
@@ -121,7 +117,7 @@ that the 54% starting utilization gave is 181.008 x 113.130 um
 (20,477 um2), with a core of 176.688 x 108.810 um.
 Release 1.1 leaves rtl/ and tb/ as frozen and keeps its change as the patch
 `eco/ring_period_revision.patch`, which `make` applies to a copy under
-`build/eco/src`.
+`build/eco/src`. Release 1.2 is built from the same patched copy.
 
 ## Using the repository
 
@@ -131,13 +127,14 @@ tools named in tools/README.rst, Verilator, OpenROAD, KLayout, z3 and
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, the patched bench through the ECO configuration, its bench checks, the ring period study and its failing expectation, synthesis, placement, floorplan check, equivalence, early sign-off |
+| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, the patched bench through the ECO configuration, its bench checks, the ring period study and its failing expectation, the patched bench at 714.285 ps through the speed grade's configuration, synthesis, placement, floorplan check, equivalence, early sign-off |
 | `make bench`, `make eco-bench` | the testbench's twelve runs on the 1.0 RTL, or the patched bench on the patched RTL, through sign-off |
 | `make synth`, `make place`, `make gds` | release 1.0's flow up to each stage |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis, the cone patch and the ECO stages to GDS |
+| `make s1400-synth`, `make s1400-place`, `make s1400-gds`, `make s1400-bench` | release 1.2, the speed grade: synthesis of the patched copy at 714.285 ps, the layout stages in build/s1400/flow, and its bench through sign-off |
 | `make ring-period-fault` | the ring period study on both RTLs |
-| `make signoff` | both releases to GDS, both sign-off configurations and the project's own checks on both layouts |
-| `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's |
+| `make signoff` | the three releases to GDS, their three sign-off configurations and the project's own checks on the three layouts |
+| `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's, `RELEASE=1.2` for the speed grade's |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
 registers, doc/integration.rst tells the chip's top level how to use the
