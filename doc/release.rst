@@ -13,7 +13,7 @@ block, and *Pipal-TJA interface* describes its ports and registers.
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section. It has release 1.1's function, RTL
+Release 1.2 is commit ca1170e. It has release 1.1's function, RTL
 and ``REVISION`` byte (``8'h02``), and a new layout closed at a ``core_clk``
 period of 714.285 ps (1.4 GHz) in release 1.1's outline, pins, pin order and
 M8 and M9 supply grid, so that it drops into release 1.1's place.
@@ -30,10 +30,15 @@ M8 and M9 supply grid, so that it drops into release 1.1's place.
   outline, pins, pin order and M8, M9, V7 and V8 against release 1.1's
   final DEF.
 
-The whole sign-off of ``signoff/pipal_tja_1400.toml`` on the release layout
-gave SIGNOFF PASS with 29 checks passed, the frozen check and the goals
-among them (run s1400_signoff1, runs/s1400_signoff1_report.txt). Every
-figure below names the run that measured it.
+``make signoff`` on a clean clone of commit ca1170e, with an empty build
+folder, rebuilt releases 1.0, 1.1 and 1.2, ran the three sign-off
+configurations and ran the project's scripts on the three layouts (run
+clean3): all passed, and releases 1.0 and 1.1 came out with the same final
+DEFs as before (``fe81e2f6...``, ``41ebe2f8...``). The release run,
+``signoff run signoff/pipal_tja_1400.toml --release``, gave SIGNOFF PASS with
+nothing open on the same layout (run release3). The speed grade's figures
+equal those of its first whole run (s1400_signoff1). Every figure below
+names the run that measured it.
 
 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -44,38 +49,40 @@ timing or power is an estimate.
 =========================================  =====================  ==============================  ==============
 target                                     limit                  measured                        run
 =========================================  =====================  ==============================  ==============
-setup, func, SS 0.63 V 100 C, 714.285 ps   slack >= 0             +28.8 ps                        s1400_signoff1
-setup, shift, SS                           slack >= 0             +445.3 ps                       s1400_signoff1
-hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.2 ps                        s1400_signoff1
-hold, SS                                   slack >= 0             +42.3 ps                        s1400_signoff1
-ring clock period                          4 to 40 ns             flag holds up to 46.0 ns;       s1400_signoff1
+setup, func, SS 0.63 V 100 C, 714.285 ps   slack >= 0             +28.8 ps                        clean3
+setup, shift, SS                           slack >= 0             +445.3 ps                       clean3
+hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.2 ps                        clean3
+hold, SS                                   slack >= 0             +42.3 ps                        clean3
+ring clock period                          4 to 40 ns             flag holds up to 46.0 ns;       clean3
                                                                   ``core_reset`` passes at 4,
                                                                   12, 16 and 40 ns
-port budgets                               sign-off sdc check     21 of 21 items                  s1400_signoff1
-outline, pins, pin order, M8, M9, V7, V8   frozen against         0 changes                       s1400_signoff1
+port budgets                               sign-off sdc check     21 of 21 items                  clean3
+outline, pins, pin order, M8, M9, V7, V8   frozen against         0 changes                       clean3
                                            release 1.1
-die area                                   <= 20,477.5 um2        20,477 um2 (181.008 x 113.130)  s1400_signoff1
-core_clk insertion, SS, late               <= 350 ps              229.8 ps                        s1400_1
-core_clk skew, SS                          <= 80 ps               10.5 ps                         s1400_1
-SLVT share of cells                        <= 25%                 9.4% (4,687), no flop           s1400_1
-hold handed over at FF, func and shift     >= 10 ps               13.2 ps, 13.2 ps                s1400_1
-static IR drop, VDD and VSS (estimate)     <= 3%                  1.53%, 0.85%                    s1400_signoff1
-DRC                                        no rule beyond stock   0 markers                       s1400_signoff1
-LVS, routing                               clean                  clean                           s1400_signoff1
-equivalence to synthesis and RTL           proved                 proved                          s1400_signoff1
-placed cells                               about 50,000           49,652                          s1400_signoff1
-throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         s1400_signoff1
-egress ready half the time                 no pair lost or        0 lost, 0 duplicate,            s1400_signoff1
+die area                                   <= 20,477.5 um2        20,477 um2 (181.008 x 113.130)  clean3
+core_clk insertion, SS, late               <= 350 ps              229.8 ps                        clean3
+core_clk skew, SS                          <= 80 ps               10.5 ps                         clean3
+SLVT share of cells                        <= 25%                 9.4% (4,687), no flop           clean3
+hold handed over at FF, func and shift     >= 10 ps               13.2 ps, 13.2 ps                clean3
+static IR drop, VDD and VSS (estimate)     <= 3%                  1.53%, 0.85%                    clean3
+DRC                                        no rule beyond stock   0 markers, 191 of 228 windows   clean3,
+                                                                  in 15 draws                     s1400_drc_seeds
+LVS, routing                               clean                  clean                           clean3
+equivalence to synthesis and RTL           proved                 proved                          clean3
+placed cells                               about 50,000           49,652                          clean3
+throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         clean3
+egress ready half the time                 no pair lost or        0 lost, 0 duplicate,            clean3
                                            duplicated             stall duty 30.8%
-bench coverage, lines and branches         >= 90%                 100%, 100%                      s1400_signoff1
-mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              s1400_signoff1
-power on the workload (estimate)           none                   73.0 mW, leakage 0.87 mW        s1400_signoff1
+bench coverage, lines and branches         >= 90%                 100%, 100%                      clean3
+mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              clean3
+power on the workload (estimate)           none                   73.0 mW, leakage 0.873 mW       clean3
+                                                                  (release 1.1: 63.0, 0.853 mW)
 =========================================  =====================  ==============================  ==============
 
 The two fixed one-cycle paths meet at 714.285 ps with no timing exception:
 the key broadcast with +377.5 ps of setup slack at SS over 288 endpoints,
 and the almost-full flags with +66.4 ps over 191 clock-gate enables, 158
-register D pins and 36 key bank input pins (run s1400_1, project script).
+register D pins and 36 key bank input pins (run clean3, project script).
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -89,14 +96,28 @@ release 1.1's outline and pins; the timing models and the clock-tree paths
 that the chip balances against are new (*Pipal-TJA integration*, section
 Speed grade at 1.4 GHz).
 
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with ``build/`` empty or a link to an empty folder:
+
+::
+
+    make signoff                          # the three releases to GDS, three sign-offs, the project's checks
+    make views check-views RELEASE=1.2    # the speed grade's views and their check
+
+On eight cores ``make signoff`` took 79 minutes in run clean3, most of it in
+the three whole sign-off runs.
+
 Known limits
 ~~~~~~~~~~~~
 
 - The SRAMs have typical views only. Their timing carries a 10% derate, and
   their power is the specification's estimates scaled to 1.4 GHz (3.5 and
   4.7 mW).
-- The DRC deck checks 46 of the 228 windows a draw, and release 1.2 was
-  judged on the default draw.
+- The DRC deck checks 46 of the 228 windows a draw. The default draw and
+  seeds 4 to 17 were clean and reached 191 windows; the other 37, 25 of them
+  over the SRAMs, were not checked (runs/s1400_drc_seeds.rst).
 - The surviving mutant of the merge and the ring periods that were not
   simulated are as in release 1.1.
 - Hold at the chip's flat timing was not measured. The block hands over at

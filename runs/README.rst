@@ -38,10 +38,18 @@ s1400_1             cd42654   speed grade,      +29.0     0       +13.8    0    
                               GDS, flow
 s1400_signoff1      cd42654   speed grade,      +28.8     0       +13.2    0          0       9,039
                               whole sign-off
+s1400_drc_seeds     cd42654   DRC, 14 seeds     --        --      --       --         0       --
+                              (1.2)
+clean3              ca1170e   make signoff,     +28.8     0       +13.2    0          0       9,039
+                              three releases
+release3            ca1170e   release run       +28.8     0       +13.2    0          0       9,039
+                              (1.2)
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
 others are from the timer on placement (``place8``), from the flow's own
 extraction (``s1400_1``) or from sign-off on extracted parasitics. Runs of
-the speed grade (``s1400_*``) are at 714.285 ps, the others at 833.333 ps. The cell area excludes macros (1,966 um2), taps and
+the speed grade (``s1400_*``, ``release3``) are at 714.285 ps, the others at
+833.333 ps; the row of ``clean3`` gives release 1.2's figures, and its
+figures of releases 1.0 and 1.1 equal those of ``clean2``. The cell area excludes macros (1,966 um2), taps and
 fill.

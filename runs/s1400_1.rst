@@ -87,8 +87,12 @@ final, flow's extraction               +29.0 ps    +42.6    +13.8     4,687 (9.4
 sign-off (run s1400_signoff1)          +28.8 ps    +42.3    +13.2     --
 =====================================  ==========  =======  ========  ===========
 
-Global routing left no overflow (17.8% of the resources used) and detailed
-routing no violation. The placed cell area grew from 10,718 um2 (macros
+Global routing left no overflow (17.8% of the resources used, no layer
+congested in either direction) and detailed routing no violation. The
+layout picture (doc/layout.png, drawn by ``make s1400-picture``) shows the
+floorplan of release 1.1: the key banks in two columns near the west
+edge, the pair buffer at the east edge, and cells and wires over the rest
+of the core with no empty region. The placed cell area grew from 10,718 um2 (macros
 included) after placement to 11,080 um2 at the end.
 
 First placed timing by class

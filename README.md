@@ -13,25 +13,32 @@ core runs at 1.2 GHz on `core_clk` (releases 1.0 and 1.1) or at 1.4 GHz
 
 ![Routed layout of release 1.2](doc/layout.png)
 
-This is release 1.2 of the block: the 1.4 GHz speed grade of release 1.1
-for DDR5-5600 channels. It is release 1.1's RTL and function (the patch in
+This is release 1.2 of the block, commit ca1170e: the 1.4 GHz speed grade
+of release 1.1 for DDR5-5600 channels. It is release 1.1's RTL and function (the patch in
 eco/ on top of rtl/, `REVISION` still `8'h02`) laid out anew at a `core_clk`
 period of 714.285 ps, in release 1.1's outline, pins, pin order and M8/M9
 supply grid, so that a chip can drop it into release 1.1's place. It closed
 on its first implementation attempt, synthesis at the new period with SLVT
 allowed on logic and clock buffers, with no RTL change. Releases 1.0
 (commit bd1145d) and 1.1 (commit 9209db3, an ECO on 1.0's routed database)
-stay as they were: `make signoff` rebuilds all three, to the same final DEFs
-for 1.0 and 1.1, and judges all three.
+stay as they were. `make signoff` on a clean clone of ca1170e with an empty
+build folder rebuilt all three, release 1.0 and 1.1 to the same final DEFs
+as before, and gave SIGNOFF PASS for all three configurations with every
+project script passing on all three layouts (run `clean3`); the release run
+of the speed grade's configuration (`--release`, run `release3`) gave
+SIGNOFF PASS with nothing open. Later commits on main add run records and
+documents only.
 doc/release.rst is the page for chip integration, with the commit and the
 run behind every figure, and keeps releases 1.0's and 1.1's figures.
 
 ## Targets and results
 
-Release 1.2's figures come from the whole sign-off of its configuration,
-`signoff/pipal_tja_1400.toml` (run `s1400_signoff1`, runs/s1400_1.rst), and
-the project's scripts on the same layout with sign-off's parasitics; release
-1.1's from run `clean2` (runs/clean2.rst). The SRAMs have typical views
+Release 1.2's figures come from run `clean3` (runs/clean3.rst): the whole
+sign-off of its configuration, `signoff/pipal_tja_1400.toml`, and the
+project's scripts on the same layout with sign-off's parasitics, the same
+figures as the first whole run on that layout (`s1400_signoff1`,
+runs/s1400_1.rst); release 1.1's come from run `clean2` (runs/clean2.rst),
+which `clean3` repeated. The SRAMs have typical views
 only, so every figure that involves their timing or power is an estimate.
 
 | target | limit | release 1.1 at 1.2 GHz | release 1.2 at 1.4 GHz | status (1.2) |
@@ -48,7 +55,7 @@ only, so every figure that involves their timing or power is an estimate.
 | outline, pins, pin order, M8/M9/V7/V8 | frozen against release 1.1's final DEF | -- | 0 changes (sign-off frozen, 8 of 8) | met |
 | die area | <= 20,477.5 um2 | 20,477 um2 | 20,477 um2 (181.008 x 113.130 um) | met |
 | static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | 1.53% VDD, 0.85% VSS | met |
-| DRC | no rule beyond a stock block's | 0 markers | 0 markers, default draw | met |
+| DRC | no rule beyond a stock block's | 0 markers | 0 markers, default draw and 14 seeds, 191 of 228 windows (runs/s1400_drc_seeds.rst) | met |
 | LVS, routing | clean | clean | clean, 0 router violations | met |
 | equivalence | to its synthesis and to the RTL | proved | proved (sign-off equiv and rtl) | met |
 | throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 | 1,055.9 (`FIGURE pair_cycles`, RTL and both netlists) | met |
@@ -96,8 +103,10 @@ These pass, but rest on less than a full check:
   and their power is the specification's estimates (3.5 and 4.7 mW at
   1.4 GHz) plus their Liberty, and every IR and SRAM timing figure is an
   estimate.
-- The DRC deck checks a sample of the die (46 of 228 windows a run), and
-  release 1.2 was judged on the default draw. On
+- The DRC deck checks a sample of the die (46 of 228 windows a run). On
+  release 1.2 the default draw and seeds 4 to 17 were clean and reached 191
+  of the 228 windows; 37 were never drawn, 25 of them over the SRAMs
+  (runs/s1400_drc_seeds.rst). On
   release 1.1 one window that the ECO touched was never drawn, and on
   release 1.0 42 windows were never drawn in 17 draws (runs/drc_seeds.rst).
 - One mutant of the first draw survives (the second-bit logic of a group of
