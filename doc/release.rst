@@ -65,8 +65,8 @@ core_clk skew, SS                          <= 80 ps               10.5 ps       
 SLVT share of cells                        <= 25%                 9.4% (4,687), no flop           clean3
 hold handed over at FF, func and shift     >= 10 ps               13.2 ps, 13.2 ps                clean3
 static IR drop, VDD and VSS (estimate)     <= 3%                  1.53%, 0.85%                    clean3
-DRC                                        no rule beyond stock   0 markers, 191 of 228 windows   clean3,
-                                                                  in 15 draws                     s1400_drc_seeds
+DRC                                        no rule beyond stock   0 markers, 194 of 228 windows   clean3,
+                                                                  in 23 draws                     s1400_drc_seeds
 LVS, routing                               clean                  clean                           clean3
 equivalence to synthesis and RTL           proved                 proved                          clean3
 placed cells                               about 50,000           49,652                          clean3
@@ -116,7 +116,7 @@ Known limits
   their power is the specification's estimates scaled to 1.4 GHz (3.5 and
   4.7 mW).
 - The DRC deck checks 46 of the 228 windows a draw. The default draw and
-  seeds 4 to 17 were clean and reached 191 windows; the other 37, 25 of them
+  seeds 4 to 25 were clean and reached 194 windows; the other 34, 24 of them
   over the SRAMs, were not checked (runs/s1400_drc_seeds.rst).
 - The surviving mutant of the merge and the ring periods that were not
   simulated are as in release 1.1.

@@ -38,7 +38,7 @@ s1400_1             cd42654   speed grade,      +29.0     0       +13.8    0    
                               GDS, flow
 s1400_signoff1      cd42654   speed grade,      +28.8     0       +13.2    0          0       9,039
                               whole sign-off
-s1400_drc_seeds     cd42654   DRC, 14 seeds     --        --      --       --         0       --
+s1400_drc_seeds     cd42654   DRC, 22 seeds     --        --      --       --         0       --
                               (1.2)
 clean3              ca1170e   make signoff,     +28.8     0       +13.2    0          0       9,039
                               three releases

@@ -55,7 +55,7 @@ only, so every figure that involves their timing or power is an estimate.
 | outline, pins, pin order, M8/M9/V7/V8 | frozen against release 1.1's final DEF | -- | 0 changes (sign-off frozen, 8 of 8) | met |
 | die area | <= 20,477.5 um2 | 20,477 um2 | 20,477 um2 (181.008 x 113.130 um) | met |
 | static IR drop per rail (estimate) | <= 3% | 1.31% VDD, 0.73% VSS | 1.53% VDD, 0.85% VSS | met |
-| DRC | no rule beyond a stock block's | 0 markers | 0 markers, default draw and 14 seeds, 191 of 228 windows (runs/s1400_drc_seeds.rst) | met |
+| DRC | no rule beyond a stock block's | 0 markers | 0 markers, default draw and 22 seeds, 194 of 228 windows (runs/s1400_drc_seeds.rst) | met |
 | LVS, routing | clean | clean | clean, 0 router violations | met |
 | equivalence | to its synthesis and to the RTL | proved | proved (sign-off equiv and rtl) | met |
 | throughput, 256 x 256 block pair | <= 1,056 cycles | 1,055.9 | 1,055.9 (`FIGURE pair_cycles`, RTL and both netlists) | met |
@@ -104,9 +104,9 @@ These pass, but rest on less than a full check:
   1.4 GHz) plus their Liberty, and every IR and SRAM timing figure is an
   estimate.
 - The DRC deck checks a sample of the die (46 of 228 windows a run). On
-  release 1.2 the default draw and seeds 4 to 17 were clean and reached 191
-  of the 228 windows; 37 were never drawn, 25 of them over the SRAMs
-  (runs/s1400_drc_seeds.rst). On
+  release 1.2 the default draw and seeds 4 to 25 were clean and reached 194
+  of the 228 windows; 34 were never drawn and not checked, 24 of them over
+  the SRAMs (runs/s1400_drc_seeds.rst). On
   release 1.1 one window that the ECO touched was never drawn, and on
   release 1.0 42 windows were never drawn in 17 draws (runs/drc_seeds.rst).
 - One mutant of the first draw survives (the second-bit logic of a group of
