@@ -29,6 +29,11 @@ metal-synth: $(METAL_SRC)/design.json
 METAL_FLOW_DIR ?= $(METAL_DIR)/flow
 METAL_CHANGES := eco/operator_any_changes.csv
 METAL_START := $(COMPACT_FLOW_DIR)/final.odb
+# Release 1.3's files come from the compact flow's own stages, which the phony target runs once
+# in a make, however many of its files are asked for; not in that target's own make
+ifneq ($(FLOW_DIR),$(COMPACT_FLOW_DIR))
+$(METAL_START) $(COMPACT_FLOW_DIR)/final.v $(COMPACT_FLOW_DIR)/final.def $(COMPACT_FLOW_DIR)/final.gds: compact-gds ;
+endif
 METAL_ENV = FLOW_DIR=$(METAL_FLOW_DIR) SDC_FILE=$(FLOW_SDC) FLOW_SETTINGS_EXTRA=$(COMPACT_SETTINGS) \
             METAL_START=$(METAL_START) METAL_CHANGES=$(METAL_CHANGES)
 METAL_COMMON := flow/settings.tcl $(COMPACT_SETTINGS) flow/spares.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
@@ -111,3 +116,12 @@ metal-paths:
 	  grep -E "^(PASS|FAIL|INFO) " $(METAL_FLOW_DIR)/checks/metal_paths_$$mode.log; \
 	  [ $$status -eq 0 ] || { echo "FAIL metal_paths $$mode: exit $$status, log $(METAL_FLOW_DIR)/checks/metal_paths_$$mode.log"; exit 1; }; \
 	done
+
+# The floorplan check on release 1.4's routed layout, with the compact's settings; it reads the
+# final DEF and never rebuilds a stage of the compact flow
+.PHONY: metal-check-floorplan-routed
+
+metal-check-floorplan-routed: $(METAL_FLOW_DIR)/final.def
+	@$(METAL_ENV) NETLIST=$(ECO_NETLIST) CHECK_DEF=$(METAL_FLOW_DIR)/final.def laypnr -threads $(FLOW_THREADS) \
+	  -no_splash -exit scripts/check_floorplan.tcl > $(METAL_FLOW_DIR)/final.def.check.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|N/A|INFO|check)" $(METAL_FLOW_DIR)/final.def.check.log; exit $$status

@@ -124,3 +124,46 @@ any-mutants:
 	  fi; \
 	done; \
 	exit $$status
+
+# ANY on release 1.3's routed netlist
+# Release 1.3 is release 1.1's design laid out again, so sign-off's gate simulation of the 1.4
+# bench must fail every run on the routed netlist, from every start, on the ID (8'h02 where 8'h03
+# is expected), and pass every run on the twice-patched synthesis netlist. Each run of the routed
+# netlist is then repeated with +revision=2 from the command file beside its log: operators,filter
+# and random must fail on their first code 6 job, on its first beat, empty, and the ANY job must
+# lose its pairs, while the other nine runs pass. any_fault_gates.py prints one line a run.
+ANY_FAULT_JOBS ?= 4
+ANY_GATES_1.3 := build/signoff/metal_fault_1.3
+ANY_GATES_1.4 := build/signoff/metal_gates_1.4
+
+.PHONY: any-fault-1.3 any-fault-1.3-fail
+
+any-fault-1.3 any-fault-1.3-fail: metal-src
+
+# $(1) part, $(2) routed flow folder, $(3) sign-off's output folder
+define any_fault_gates
+	$(call need_copy,$(1),$(METAL_SRC))
+	@test -f $(2)/final.v -a -f $(2)/final.def || { echo "FAIL $(1): no final.v and final.def in $(2)"; exit 1; }
+	@test -f $(METAL_NETLIST) || { echo "FAIL $(1): no $(METAL_NETLIST) (make metal-synth)"; exit 1; }
+	@command -v signoff > /dev/null || { echo "FAIL $(1): no signoff command on PATH"; exit 1; }
+	@mkdir -p $(ANY_FAULT_DIR)/$(1)
+	@echo "== $(1): 1.4 bench in sign-off's gate simulation of $(2)/final.v"
+	@signoff run $(METAL_CONFIG) -D flow=$(2) -j $(ANY_FAULT_JOBS) --only lock,design,gatesim --out $(3) \
+	  > $(ANY_FAULT_DIR)/$(1)/signoff.log 2>&1; \
+	echo "sign-off exit $$?: $$(tail -n 1 $(ANY_FAULT_DIR)/$(1)/signoff.log | cut -c1-100)"
+	@python3 tools/any_fault_gates.py --signoff-out $(3) --design $(METAL_DESIGN) --out $(ANY_FAULT_DIR)/$(1) \
+	  --jobs $(ANY_FAULT_JOBS)
+endef
+
+any-fault-1.3:
+	$(call any_fault_gates,any-fault-1.3,$(COMPACT_FLOW_DIR),$(ANY_GATES_1.3))
+
+# The same expectations on release 1.4's routed netlist, which passes, must fail the study
+any-fault-1.3-fail: FAILING_DIR := $(ANY_FAULT_DIR)/failing
+any-fault-1.3-fail:
+	$(call expect_fail,any_gates_on_1.4,the 1.3 expectations on release 1.4's routed netlist,^FAIL final/test=workload +passed$(comma) expected,\
+	  $(MAKE) --no-print-directory any-fault-1.3-part-1.4)
+
+.PHONY: any-fault-1.3-part-1.4
+any-fault-1.3-part-1.4:
+	$(call any_fault_gates,any-fault-1.3-part-1.4,$(METAL_FLOW_DIR),$(ANY_GATES_1.4))

@@ -106,3 +106,24 @@ gds-layers-fail: metal-gds $(COMPACT_FLOW_DIR)/final.gds
 	else \
 	  echo "FAIL gds-layers-fail: no FAIL line on the cell references, log $(METAL_CHECK_DIR)/gds_layers.log"; exit 1; \
 	fi
+
+# Release 1.4's views that the generic rules do not write: the spare map with the used spares,
+# from both releases' DEFs and the change list, and the changed-layer list of the GDS comparison.
+# The views check compares release 1.4's abstract with release 1.3's, which must be written first.
+ifeq ($(RELEASE),1.4)
+$(VIEWS_DIR)/run/spares.inputs: $(METAL_FLOW_DIR)/final.def $(COMPACT_FLOW_DIR)/final.def FORCE
+	$(call flow_stamp,$(METAL_FLOW_DIR)/final.def $(COMPACT_FLOW_DIR)/final.def $(METAL_CHANGES) scripts/spare_map.py,$(shell python3 --version))
+
+$(VIEWS_DIR)/pipal_tja_spares.csv: $(VIEWS_DIR)/run/spares.inputs
+	python3 scripts/spare_map.py $(METAL_MAP_ARGS) --out $@ || { rm -f $@; exit 1; }
+
+$(METAL_LAYERS): $(METAL_FLOW_DIR)/final.gds $(COMPACT_FLOW_DIR)/final.gds
+	@$(MAKE) --no-print-directory gds-layers
+
+$(VIEWS_DIR)/pipal_tja_changed_layers.txt: $(METAL_LAYERS) FORCE
+	$(call views_copy,$<)
+
+check-views check-views-fail check-views-scan-fail check-views-manifest-fail: build/views_1.3/pipal_tja.lef
+build/views_1.3/pipal_tja.lef: compact-gds
+	@$(MAKE) --no-print-directory views RELEASE=1.3
+endif
