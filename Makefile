@@ -131,7 +131,7 @@ signoff-scripts-1.4: metal-gds
 	    CHECK_DB=$(METAL_FLOW_DIR)/final.odb CHECKS_DIR=$(METAL_FLOW_DIR)/checks CHECK_DESIGN=$(METAL_SRC)/design.json \
 	    || { echo "release 1.4 $$target: FAILED"; status=1; }; \
 	done; \
-	for target in metal-spare-map-check change-list-check gds-layers; do \
+	for target in metal-check-floorplan-routed metal-spare-map-check change-list-check gds-layers; do \
 	  $(MAKE) --no-print-directory $$target || { echo "release 1.4 $$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status

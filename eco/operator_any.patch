@@ -280,12 +280,20 @@ diff -ruN a/tb/tja_tb_stimulus_pkg.sv b/tb/tja_tb_stimulus_pkg.sv
    // Inner keys at and around the bounds; NE against outer keys that no inner key equals
    function automatic tja_model filter_job(int cells, bit signed_order, bit [31:0] filter_lo, bit [31:0] filter_hi);
      tja_model job = new(cells);
-@@ -409,7 +433,7 @@
+@@ -409,8 +433,14 @@
      int inner_length = rng.chance(6) ? 0 : rng.range(1, 600);
      int key_range = rng.chance(50) ? rng.range(2, 64) : 0;
      int filter_draw = rng.below(100);
 -    // codes 6 and 7 match nothing, so they are drawn less often
-+    // codes 6 (ANY) and 7 (no match) are drawn less often
-     job.config_value = full_range(rng.chance(10) ? 3'(rng.range(6, 7)) : 3'(rng.below(6)), rng.chance(50), rng.next(), rng.next());
+-    job.config_value = full_range(rng.chance(10) ? 3'(rng.range(6, 7)) : 3'(rng.below(6)), rng.chance(50), rng.next(), rng.next());
++    // codes 6 (ANY) and 7 (no match) are drawn less often. One draw a
++    // statement: the order in which a call's arguments are evaluated differs
++    // between simulators, and so would the operators drawn.
++    bit [2:0] op = rng.chance(10) ? 3'(rng.range(6, 7)) : 3'(rng.below(6));
++    bit signed_order = rng.chance(50);
++    bit [31:0] outer_base = rng.next();
++    bit [31:0] inner_base = rng.next();
++    job.config_value = full_range(op, signed_order, outer_base, inner_base);
      if (filter_draw >= 85) begin
        job.config_value.filter_lo = 32'h10;
+       job.config_value.filter_hi = 32'h0F;

@@ -547,6 +547,8 @@ def main():
     parser.add_argument("--scan")
     parser.add_argument("--manifest")
     parser.add_argument("--scan-report", default="build/flow/reports/scan_chains.txt")
+    parser.add_argument("--same-lef", metavar="FILE",
+                        help="an earlier release's abstract that this release's must equal line for line")
     parser.add_argument("--out", default="build/views/run/check")
     args = parser.parse_args()
 
@@ -653,6 +655,27 @@ def main():
     except (AttributeError, IndexError, KeyError, TypeError) as error:
         results.item(False, "scan description", "%s is not laid out as its format says (%s)" % (paths["scan"], error))
     check_manifest(results, manifest_header, manifest_rows, args.views, args.release)
+
+    # A metal-only release keeps the abstract of the release it revises
+    if args.same_lef:
+        try:
+            with open(args.same_lef) as source:
+                earlier = source.read().splitlines()
+            with open(paths["lef"]) as source:
+                current = source.read().splitlines()
+        except OSError as error:
+            results.item(False, "LEF against earlier", "not read: %s" % error)
+        else:
+            differ = [number for number, (a, b) in enumerate(zip(earlier, current), 1) if a != b]
+            if len(earlier) != len(current):
+                differ.append(min(len(earlier), len(current)) + 1)
+            if differ:
+                line = differ[0]
+                shown = current[line - 1] if line <= len(current) else "(end of file)"
+                results.item(False, "LEF against earlier", "%d lines differ from %s, the first at line %d: %s"
+                             % (len(differ), args.same_lef, line, shown.strip()))
+            else:
+                results.item(True, "LEF against earlier", "%d lines equal to %s" % (len(current), args.same_lef))
 
     # Figures
     figures = ["", "Figures at %.0f ps slew and %.0f fF load, in ps" % (SLEW_PS, LOAD_FF),

@@ -28,6 +28,12 @@ step eco_bench_checks make eco-bench-checks
 step ring_period_fault make ring-period-fault
 step ring_period_fault_fail make ring-period-fault-fail
 step speed_grade_bench make s1400-bench
+step metal_bench make metal-bench
+step metal_bench_checks make metal-bench-checks
+step any_fault_rtl make any-fault-rtl
+step any_fault_rtl_fail make any-fault-rtl-fail
+step change_list make change-list-check
+step change_list_fail make change-list-fail
 step synthesis make synth
 step placement make place
 step floorplan_check make check-floorplan

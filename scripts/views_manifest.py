@@ -20,6 +20,7 @@ VIEWS = {
     "pipal_tja_shift.sdc": ("all", "-", "shift"),
     "pipal_tja_scan.json": ("none", "-", "shift"),
     "pipal_tja_spares.csv": ("none", "-", "-"),
+    "pipal_tja_changed_layers.txt": ("none", "-", "-"),
 }
 COLUMNS = ("file", "bytes", "sha256", "corner", "parasitics", "mode")
 
