@@ -123,7 +123,14 @@ $(METAL_LAYERS): $(METAL_FLOW_DIR)/final.gds $(COMPACT_FLOW_DIR)/final.gds
 $(VIEWS_DIR)/pipal_tja_changed_layers.txt: $(METAL_LAYERS) FORCE
 	$(call views_copy,$<)
 
-check-views check-views-fail check-views-scan-fail check-views-manifest-fail: build/views_1.3/pipal_tja.lef
+check-views check-views-fail check-views-scan-fail check-views-manifest-fail check-views-lef-fail: \
+  build/views_1.3/pipal_tja.lef
 build/views_1.3/pipal_tja.lef: compact-gds
 	@$(MAKE) --no-print-directory views RELEASE=1.3
+
+# The abstract comparison must fail on the abstract without out_tlast that check-views-fail writes
+.PHONY: check-views-lef-fail
+check-views-lef-fail: check-views-fail
+	$(call views_expect_fail,lef_against_1.3,$(VIEWS_CHECK) --lef $(VIEWS_DIR)/run/failing/no_out_tlast.lef \
+	  --out $(VIEWS_DIR)/run/failing/lef_against_1.3,^FAIL LEF against earlier)
 endif
