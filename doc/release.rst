@@ -123,7 +123,9 @@ Known limits
 ~~~~~~~~~~~~
 
 - The SRAMs have typical views only. Their timing carries a 10% derate, and
-  their power is the specification's estimates (3 and 4 mW).
+  their power is the specification's estimates (3 and 4 mW a macro, 20 mW
+  for the six) added by sign-off to the macros' own Liberty power (26.6 mW
+  on the workload, run compact_signoff2).
 - The DRC deck checks 38 of the 187 windows a draw. The default draw and
   seeds 1 to 18 were clean and reached 163 windows; the other 24, all over
   the SRAMs, were not checked (runs/compact_drc_seeds.rst).

@@ -56,7 +56,8 @@ The speed grade's leakage on the workload is 0.873 mW against release 1.1's
 0.853 mW (+2.3%) at sign-off's power corner (TT), with 9.4% of its cells on
 SLVT against 5.0%. Its total of 73.04 mW against 62.98 mW comes mostly from
 the SRAMs' estimates, which scale with the frequency (54.36 against
-46.65 mW).
+46.65 mW for the SRAMs; each is the specification's estimates, 23.4 and
+20 mW, added to the macros' own Liberty power, 31.0 and 26.6 mW).
 
 The layout stages of the three releases took 1 to 28 s each (placement,
 clock tree, routing and finishing of release 1.2: 23, 28, 24 and 10 s), and

@@ -281,7 +281,8 @@ bench and gate simulation                  12 runs on the RTL, 12 on each  the s
 coverage, mutants                          100%, 100%; 29 of 30, 20 of 20  the same
 =========================================  ==============================  ==============================
 
-The SRAMs draw 46.6 mW of the 63.2 mW, and the compact's total is 0.2 mW
+The SRAMs draw 46.6 mW of the 63.2 mW (20 mW of the specification's estimates
+added to 26.6 mW of the macros' own Liberty), and the compact's total is 0.2 mW
 over release 1.1's; the parts of that difference were not traced. The VDD
 drop came out lower than the plan's estimate of about 1.6%, with its worst
 point at the upper pair buffer macro (release 1.1's was at the lower one);
