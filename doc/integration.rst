@@ -36,6 +36,14 @@ spares; every other figure of these notes holds for it as for release 1.1.
 ``make views RELEASE=1.3`` writes its views, with the spare map, into
 ``build/views_1.3``.
 
+Release 1.4 is a metal-only revision of release 1.3: ``OPERATOR`` code 6
+becomes ANY and ``REVISION`` reads ``8'h03`` (*Pipal-TJA interface*). It is a
+drop-in for release 1.3: the same LEF, line for line, the same pins, outline,
+supply straps, placement and clock tree, and changed wiring on M1 to M6 only.
+Section Metal-only revision gives the changed layers, the used spares and the
+figures that moved. ``make views RELEASE=1.4`` writes its views, with the
+spare map and the changed-layer list, into ``build/views_1.4``.
+
 Views
 -----
 
@@ -546,6 +554,91 @@ connections, the old wires of every touched net destroyed, and detailed
 routing of those nets. A sign-off of the patched layout should hold the
 placement, the clock tree, the pins and the outline against this release's
 final DEF, with the spare cells that the fix used listed as the change.
+
+Metal-only revision
+-------------------
+
+Release 1.4 takes release 1.3's routed database and changes its wiring
+alone, with nine of its spare cells. Every figure of section Compact
+derivative holds for it unless this section says otherwise. Measured figures
+come from its whole sign-off (run metal2) and the project's scripts on the
+same layout with that run's parasitics (runs/metal2.rst).
+
+What stays
+~~~~~~~~~~
+
+- The abstract: ``make check-views RELEASE=1.4`` found release 1.4's LEF
+  equal to release 1.3's, 2,944 lines (``LEF against earlier``); the outline,
+  every pin's shape, layer and place, and the obstructions are release 1.3's.
+- The ports, the constraints of both modes (the SDC files are the same files)
+  and the port budgets.
+- Every cell's master, place and orientation (196,599 cells of the DEF, fill
+  and taps included, by the spare map check; 198,264 cell placements of the
+  GDS, by the GDS comparison), the base layers, V7, M8, V8 and M9, the pins
+  and the clock tree (sign-off's ``frozen`` check against release 1.3's
+  final DEF: 0 changes).
+- The scan chains: 16 chains of the same order and lengths, the spare flops
+  where they were (the scan description differs from release 1.3's only in
+  the netlist's digest that it names).
+
+What changes
+~~~~~~~~~~~~
+
+The masks that the revision orders are those of the layers that differ
+between the two GDS files (``make gds-layers``, runs/metal_layers.txt; the
+list is ``pipal_tja_changed_layers.txt`` in the views):
+
+::
+
+    M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+
+M2 to M6 carry added and removed wires and vias; M1 differs only in the
+landing shapes of 29 added and 22 removed V1 vias. V6, M7 and every layer
+below M1 are equal.
+
+The fix uses nine spare gates in two clusters, c5r3 and c5r4, and moves the D pins of four
+registers (``u_grid.op_lt_q``, ``op_eq_q``, ``op_gt_q`` and
+``u_ring.frame[16]``) to nets that the spares drive:
+
+=====================  ===============================================
+cluster                used spares
+=====================  ===============================================
+c5r3                   ``ao22x1_0``, ``aoi22x1_0``, ``invx1_0``,
+                       ``invx2_0``, ``nand2x1_0``, ``nand2x1_1``,
+                       ``nor2x1_0``
+c5r4                   ``ao22x1_0``, ``nor2x1_0``
+=====================  ===============================================
+
+``pipal_tja_spares.csv`` in the views, the same file as
+doc/spare_map_1.4.csv, marks these nine ``used``; 801 spare cells remain,
+all 90 spare flops among them.
+
+Timing and clocks
+~~~~~~~~~~~~~~~~~
+
+The clock tree is release 1.3's, and ``core_clk`` reaches its 15,174 clock
+pins 223.7 to 234.7 ps after the pin at SS (skew 11.0 ps) and 146.1 to
+157.6 ps at FF (11.5 ps), as in release 1.3 (``make clock-trace`` on the
+parasitics of run metal2). The timing models of release 1.4 hold the same
+arcs and tables as release 1.3's; compared number by number, the largest
+difference was 0.06 ps at SS and 0.019 (a pin capacitance, fF) at FF,
+both from the extraction of the changed wires. The views check gave the
+same minimum periods (793.9 and 456.4 ps on ``core_clk``, 948.6 and 521.4 ps
+on ``ring_clk``) and the same nearest egress output (``out_tkeep[14]``,
+349.1 ps at SS and 206.4 ps at FF). A chip that balanced its trees for
+release 1.3 needs no change for release 1.4.
+
+Hold at FF is handed over at 13.1 ps in func and shift, as before. The
+paths through the changed logic have at least +413.8 ps of setup slack at
+SS and +58.0 ps of hold slack at FF (runs/metal2.rst).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+On the workload, sign-off estimated 63.18 mW at TT, as for release 1.3,
+46.65 mW of it in the SRAMs (20 mW from their 3 and 4 mW estimates, which
+sign-off adds to 26.65 mW from the macros' own Liberty), and a static drop
+of 1.19% on VDD and 0.85% on VSS.
 
 Resets
 ------
