@@ -631,10 +631,12 @@ the ECO stage's second run on release 1.3's final database
        name; release 1.4 has its own copy (``build/metal/src``) with both
        patches in a fixed order and its own synthesis.
      - ``make all`` after the change rebuilt releases 1.0 to 1.3 to the
-       final DEFs ``fe81e2f6``, ``41ebe2f8``, ``7916503c``, ``03b7dbd7``;
-       the patched bench failing on release 1.3's routed netlist is not yet
-       recorded
-     - open
+       final DEFs ``fe81e2f6``, ``41ebe2f8``, ``7916503c``, ``03b7dbd7``
+       (runs/metal2.rst); the 1.4 bench fails on release 1.1's RTL and, in
+       sign-off's gate simulation, on release 1.3's routed netlist, and
+       passes on release 1.4's (``make any-fault-rtl``, ``make
+       any-fault-1.3``, runs/metal_bench.rst)
+     - closed
    * - M2
      - critical
      - Driving ``_41640_`` from a spare would give it two drivers.
@@ -668,8 +670,9 @@ the ECO stage's second run on release 1.3's final database
        equal to the touched nets fails on rerouted neighbours.
      - The spare map check counts used spares; the goal on
        ``nets_rerouted`` is the 21 touched nets plus 10.
-     - the goals in the whole run (run metal1)
-     - see runs/metal1.rst
+     - the goals in the whole runs metal1 and metal2: ``nets_rerouted`` 21
+       (at most 31) in metal2; the spare map check counts 9 used spares
+     - closed
    * - M6
      - major
      - Found by the first ECO run's sign-off: ``ID`` bit 0 was ORed with
@@ -679,5 +682,16 @@ the ECO stage's second run on release 1.3's final database
        and the ``rtl`` check on ``u_ring.frame[16]``).
      - The term is gated by ``execute`` through one more spare NOR2
        (``spare_c5r4_nor2x1_0``).
-     - sign-off ``gatesim``, ``rtl`` and ``equiv`` in run metal1
-     - see runs/metal1.rst
+     - sign-off ``gatesim``, ``rtl`` and ``equiv`` in runs metal1 and
+       metal2 (runs/metal1.rst, runs/metal2.rst)
+     - closed
+   * - M7
+     - low
+     - Found while the ANY study was written: the bench drew a job's
+       operator, sign order and key bases inside the arguments of one call,
+       whose order of evaluation the language leaves to the simulator, so
+       two simulators could draw different jobs from one seed.
+     - Each draw is a statement of its own in the operator patch's bench.
+     - the bench checks and run metal2 with the changed bench (12 of 12
+       runs on the RTL and on both netlists)
+     - closed

@@ -46,6 +46,23 @@ spare map (release     cluster c4r2's spare cells taken out of a   ``FAIL spare 
 floorplan check,       the first M7 wire of the compact's final    ``FAIL signal layers flow limits M2-M7 and M4-M7, 1 pins
 routed layers          DEF moved to M8 (``make                     or nets above M7 _00034_``
                        compact-check-floorplan-layer-fail``)
+spare map (release     input B of ``spare_c5r3_nand2x1_1`` taken   ``FAIL spare inputs spare_c5r3_nand2x1_1/B has no net``
+1.4)                   off its net, and input A of ``_44551_``     and ``FAIL other pins moved: _44551_/A from '_00001_'
+                       moved to another net, in two copies of      to '_00002_'``
+                       release 1.4's final DEF (``make
+                       metal-spare-map-fail``)
+change list (release   nine bad change lists in                    one FAIL line each, such as ``FAIL drivers _41640_ is a
+1.4)                   tests/cases/changes_*.csv (``make           net of the start layout and gets a second driver``
+                       change-list-fail``)
+GDS layers (release    one INVx1 placement moved east by 0.054 um  ``FAIL cell references 1 placements only before and 1
+1.4)                   in a copy of release 1.4's GDS (``make      only after: INVx1_ASAP7_75t_R ...``
+                       gds-layers-fail``)
+views, abstract        release 1.4's abstract without              ``FAIL LEF against earlier 266 lines differ from
+against release 1.3    ``out_tlast`` (``make check-views-lef-fail  build/views_1.3/pipal_tja.lef``
+                       RELEASE=1.4``)
+ANY study on the RTL   the no-pair failure of code 6 expected      ``FAIL test=operators,filter passed, expected to fail``
+                       from the 1.4 RTL, which passes (``make
+                       any-fault-rtl-fail``)
 =====================  ==========================================  ============================================================
 
 The scan-shift, reset-state, clock, path and hold demonstrations are
