@@ -58,12 +58,21 @@ release4            19164ff   release run       +48.9     0       +13.1    0    
                               (1.3)
 clean4              19164ff   make signoff,     +48.9     0       +13.1    0          0       9,031
                               four releases
+metal1              --        metal-only ECO,   +48.9     0       +13.1    0          0       9,031
+                              whole sign-off
+metal2              e5c9ee7   metal-only ECO,   +48.9     0       +13.1    0          0       9,031
+                              whole sign-off
+metal_release       018d023   release run       +48.9     0       +13.1    0          0       9,031
+                              (1.4)
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
 others are from the timer on placement (``place8``), from the flow's own
 extraction (``s1400_1``, ``compact1``) or from sign-off on extracted
-parasitics. The ``compact*`` runs are release 1.3's, recorded in
+parasitics. The ``metal*`` runs are release 1.4's, recorded in
+runs/metal1.rst, runs/metal2.rst, runs/metal_release.rst and
+runs/metal_bench.rst; ``metal1`` ran on the working tree before its record
+was committed (be6955a), which did not note the commit. The ``compact*`` runs are release 1.3's, recorded in
 runs/compact1.rst and runs/compact_drc_seeds.rst; the row of ``clean4``
 gives release 1.3's figures, and its figures of releases 1.0 to 1.2 equal
 those of ``clean3``. Runs of
