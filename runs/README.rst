@@ -60,7 +60,7 @@ clean4              19164ff   make signoff,     +48.9     0       +13.1    0    
                               four releases
 metal1              --        metal-only ECO,   +48.9     0       +13.1    0          0       9,031
                               whole sign-off
-metal2              e5c9ee7   metal-only ECO,   +48.9     0       +13.1    0          0       9,031
+metal2              af0170c   metal-only ECO,   +48.9     0       +13.1    0          0       9,031
                               whole sign-off
 metal_release       018d023   release run       +48.9     0       +13.1    0          0       9,031
                               (1.4)

@@ -1,7 +1,9 @@
 Release 1.4, whole sign-off and the project's scripts (run metal2)
 ==================================================================
 
-Commit e5c9ee7, on a machine whose build folder was empty at the start:
+Commit af0170c for ``make all`` and the sign-off run, and e5c9ee7, which
+adds a make target of the views check and nothing else, for the project's
+scripts; on a machine whose build folder was empty at the start:
 ``make all`` rebuilt the five layouts, and releases 1.0 to 1.3 came out
 with their final DEFs ``fe81e2f6...``, ``41ebe2f8...``, ``7916503c...`` and
 ``03b7dbd7...``; release 1.4's ECO stage wrote final DEF ``db1c5816...``
