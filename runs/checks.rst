@@ -63,6 +63,10 @@ against release 1.3    ``out_tlast`` (``make check-views-lef-fail  build/views_1
 ANY study on the RTL   the no-pair failure of code 6 expected      ``FAIL test=operators,filter passed, expected to fail``
                        from the 1.4 RTL, which passes (``make
                        any-fault-rtl-fail``)
+1.4 bench on routed    release 1.3's expectations (every run       ``FAIL final/test=workload passed, expected to fail
+netlists               fails on the old ``ID``) given release      from seed1, seed2, seed3, ones``
+                       1.4's routed netlist, which passes
+                       (``make any-fault-1.3-fail``)
 =====================  ==========================================  ============================================================
 
 The scan-shift, reset-state, clock, path and hold demonstrations are
