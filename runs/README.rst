@@ -64,6 +64,8 @@ metal2              af0170c   metal-only ECO,   +48.9     0       +13.1    0    
                               whole sign-off
 metal_release       018d023   release run       +48.9     0       +13.1    0          0       9,031
                               (1.4)
+metal_drc_seeds     af0170c   DRC, 8 seeds      --        --      --       --         0       --
+                              (1.4)
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
