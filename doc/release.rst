@@ -2,14 +2,155 @@ Pipal-TJA releases
 ==================
 
 Each release of the ``pipal_tja`` hard macro is named by its commit, and it
-is built and judged as a whole. Release 1.3 is the current one: the compact
-derivative of release 1.1, 16% smaller, with spare cells. Release 1.2 stays
-the 1.4 GHz speed grade, release 1.1 the 1.2 GHz part in the larger outline,
-and release 1.0 stays buildable, because release 1.1 is an ECO on its routed
+is built and judged as a whole. Release 1.4 is the current one: a
+metal-only revision of release 1.3 that gives ``OPERATOR`` code 6 the meaning
+ANY, made from release 1.3's spare cells. Release 1.3 stays the compact
+derivative of release 1.1, 16% smaller, with spare cells; release 1.2 the
+1.4 GHz speed grade, release 1.1 the 1.2 GHz part in the larger outline, and
+release 1.0 stays buildable, because release 1.1 is an ECO on its routed
 database and ``make`` rebuilds that database from the frozen RTL. ``make
-signoff`` builds and judges all four. *Pipal-TJA integration* tells the chip
+signoff`` builds and judges all five. *Pipal-TJA integration* tells the chip
 how to place, clock, power and constrain the block, and *Pipal-TJA
 interface* describes its ports and registers.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 1de3212. It is release 1.3's routed layout with its
+wiring changed: ``OPERATOR`` code 6 is ANY (every valid outer key pairs with
+every inner key that passes the filter) where it matched nothing, and
+``REVISION`` reads ``8'h03``. Codes 0 to 5 and 7, the ports, the pins, the
+outline, the placement, the clock tree and the supply grid are release
+1.3's, and its LEF is release 1.3's, line for line.
+
+- RTL: ``eco/operator_any.patch``, applied after release 1.1's patch to a
+  copy under ``build/metal/src``: the grid's operator decode takes code 6
+  into its LT, EQ and GT terms, and the ring's ``ID`` value ends in
+  ``8'h03``. The same patch gives the model code 6 and the bench codes 6
+  and 7 in its random draws and the run ``+test=egress_half,any`` with a
+  256 x 256 ANY job at half egress readiness.
+- Layout: the ECO stage ``flow/metal_eco.tcl`` on release 1.3's final
+  database, from the change list ``eco/operator_any_changes.csv``: 9 spare
+  gates in clusters c5r3 and c5r4, the D pins of ``u_grid.op_lt_q``,
+  ``op_eq_q``, ``op_gt_q`` and ``u_ring.frame[16]`` moved to the new nets,
+  21 nets touched and routed again with 0 router violations. No cell was
+  added, moved or resized (sign-off's ``cells_added``, ``cells_moved`` and
+  ``cells_resized`` are 0).
+- Sign-off: ``signoff/pipal_tja_metal.toml``, whose locked limits hold the
+  base layers, V7 to M9, the ports, pins, pin order, outline and clock tree
+  against release 1.3's final DEF (``frozen``), and bound the rerouted nets
+  (goal ``nets_rerouted`` at most 31).
+
+The first try of the change list gated the ``ID`` term without ``execute``
+and failed sign-off's gate simulation and RTL equivalence; the second,
+with one more spare NOR2, is the release (runs/metal1.rst, review row M6).
+
+``make signoff`` on a fresh clone of commit 1de3212, with an empty build
+folder, rebuilt releases 1.0 to 1.4, ran the five sign-off configurations
+and ran the project's scripts on the five layouts (run clean5): all passed,
+releases 1.0 to 1.3 came out with the same final DEFs as before
+(``fe81e2f6...``, ``41ebe2f8...``, ``7916503c...``, ``03b7dbd7...``) and
+release 1.4 with the DEF of its whole run (``db1c5816...``). The release
+run, ``signoff run signoff/pipal_tja_metal.toml --release``, gave SIGNOFF
+PASS with nothing open on the same layout (run metal_release). The 1.4
+bench fails on release 1.3's routed netlist and passes on release 1.4's
+(runs/metal_bench.rst).
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run metal2 (whole sign-off, final DEF ``db1c5816...``) and the
+project's scripts on it with that run's parasitics (runs/metal2.rst),
+beside release 1.3's from run compact_signoff2. The SRAMs have typical
+views only, so every figure that involves their timing or power is an
+estimate.
+
+=========================================  =====================  ==============================  ==============================
+target                                     limit                  release 1.4 (metal2)            release 1.3 (compact_signoff2)
+=========================================  =====================  ==============================  ==============================
+setup, func, SS 0.63 V 100 C, 833.333 ps   slack >= 0             +48.9 ps                        +48.9 ps
+setup, shift, SS                           slack >= 0             +538.4 ps                       +539.2 ps
+hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.1 ps                        +13.1 ps
+hold, SS                                   slack >= 0             +36.9 ps                        +36.9 ps
+paths through the changed logic            slack >= 0             setup >= +413.8 ps (SS),        --
+                                                                  hold >= +58.0 ps (FF)
+frozen against release 1.3: base layers,   0 changes              0 changes each                  --
+V7 to M9, ports, pins, pin order,
+outline, clock tree
+rerouted nets (goal)                       <= 31                  21                              --
+LEF against release 1.3 (views check)      equal                  equal, 2,944 lines              --
+core_clk insertion, SS, late               <= 350 ps              234.7 ps                        234.7 ps
+core_clk skew, SS                          <= 80 ps               11.0 ps                         11.0 ps
+SLVT share of cells                        <= 25%                 6.1% (3,031 of 49,748)          6.1% (3,031 of 49,748)
+hold handed over at FF, func and shift     >= 10 ps               13.1 ps, 13.1 ps                13.1 ps, 13.1 ps
+spare cells used                           from the spare map     9 of 810                        0 of 810
+static IR drop, VDD and VSS (estimate)     <= 3%                  1.19%, 0.85%                    1.19%, 0.85%
+DRC                                        no rule beyond stock   0 markers in 9 draws, all 6     0 markers, 163 of 187 windows
+                                                                  touched windows, 145 of 187     in 19 draws
+LVS, routing                               clean                  clean, 0 router violations      clean
+equivalence to synthesis and RTL           proved                 proved, to the twice-patched    proved
+                                                                  synthesis and RTL
+throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         1,055.9
+egress ready half the time                 no pair lost or        0 lost, 0 duplicate,            0 lost, 0 duplicate,
+                                           duplicated             stall duty 30.81%               stall duty 30.81%
+ANY job, 256 x 256, egress half ready      no pair lost or        33,882 cycles, stall duty       code 6 gives no pair
+                                           duplicated             92.58%, 0 lost, 0 duplicate     (runs/metal_bench.rst)
+                                                                  (RTL and both netlists)
+bench coverage, lines and branches         >= 90%                 100%, 100%                      100%, 100%
+mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              29 of 30, 20 of 20
+mutants of the changed lines (project)     all killed             13 of 13                        --
+placed cells                               about 50,000           49,748, 810 of them spares      49,748
+wire length                                none                   259,209 um                      259,100 um
+power on the workload (estimate)           none                   63.18 mW, leakage 0.855 mW;     63.18 mW, leakage 0.855 mW
+                                                                  SRAMs 46.65 mW (20 mW of
+                                                                  estimates added to 26.65 mW
+                                                                  of their own Liberty)
+=========================================  =====================  ==============================  ==============================
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views RELEASE=1.4`` writes into ``build/views_1.4/``: GDS, the LEF
+abstract (release 1.3's, line for line), Liberty at SS and at FF, the
+routed netlist, SPEF, the SDC of both modes, the scan chain description,
+the spare map with the 9 used spares marked (``pipal_tja_spares.csv``),
+the changed-layer list (``pipal_tja_changed_layers.txt``: M1 V1 M2 V2 M3
+V3 M4 V4 M5 V5 M6) and a manifest naming release 1.4 and the commit.
+``make check-views RELEASE=1.4`` checks it and compares its abstract with
+release 1.3's; the broken-copy checks fail on it as on the earlier
+releases, and ``make check-views-lef-fail RELEASE=1.4`` shows the
+comparison failing on an abstract without ``out_tlast``. ``make
+gds-layers`` compares the two releases' GDS layer by layer
+(runs/metal_layers.txt): 11 routed layers differ, every cell placement
+(198,264) and every base, supply and pin layer is equal. The drop-in notes
+are in *Pipal-TJA integration*, section Metal-only revision.
+
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with ``build/`` empty or a link to an empty folder:
+
+::
+
+    make signoff                          # the five releases to GDS, five sign-offs, the project's checks
+    make views check-views RELEASE=1.4    # release 1.4's views and their check
+    make any-fault-rtl any-fault-1.3      # the 1.4 bench on release 1.1's RTL and 1.3's routed netlist
+
+On eight cores ``make signoff`` took 154 minutes in run clean5, beside other
+runs of the machine, most of it in the five whole sign-off runs.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAMs have typical views only, as for release 1.3.
+- The DRC deck checks 38 of the 187 windows a draw. The default draw and
+  seeds 1 to 8 were clean, drew all six windows that hold a changed wire and
+  reached 145 windows; the other 42 were not checked on release 1.4
+  (runs/metal_drc_seeds.rst).
+- The surviving mutant of the merge and the ring periods that were not
+  simulated are as in release 1.1.
+- Hold at the chip's flat timing was not measured. The block hands over at
+  least 10 ps at FF for it.
 
 Release 1.3
 -----------

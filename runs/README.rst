@@ -66,6 +66,8 @@ metal_release       018d023   release run       +48.9     0       +13.1    0    
                               (1.4)
 metal_drc_seeds     af0170c   DRC, 8 seeds      --        --      --       --         0       --
                               (1.4)
+clean5              1de3212   make signoff,     +48.9     0       +13.1    0          0       9,031
+                              five releases
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
@@ -73,7 +75,9 @@ others are from the timer on placement (``place8``), from the flow's own
 extraction (``s1400_1``, ``compact1``) or from sign-off on extracted
 parasitics. The ``metal*`` runs are release 1.4's, recorded in
 runs/metal1.rst, runs/metal2.rst, runs/metal_release.rst and
-runs/metal_bench.rst; ``metal1`` ran on the working tree before its record
+runs/metal_bench.rst, and the row of ``clean5`` gives release 1.4's figures
+(runs/clean5.rst), whose runs of releases 1.0 to 1.3 passed their record
+checks against runs/signoff.csv; ``metal1`` ran on the working tree before its record
 was committed (be6955a), which did not note the commit. The ``compact*`` runs are release 1.3's, recorded in
 runs/compact1.rst and runs/compact_drc_seeds.rst; the row of ``clean4``
 gives release 1.3's figures, and its figures of releases 1.0 to 1.2 equal
