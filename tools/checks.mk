@@ -13,12 +13,41 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 CHECK_SIMULATOR = SIMULATOR="sh tools/simulate.sh" SIM_THREADS=1 SIM_BUILD_THREADS=2
 CHECK_LAYPNR = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_splash -exit
 
-.PHONY: scan-shift reset-state clock-figures fixed-paths check-scripts-fail bench-checks bench-checks-fail
+.PHONY: scan-shift scan-gate-enable scan-gate-enable-fail reset-state clock-figures fixed-paths \
+  check-scripts-fail bench-checks bench-checks-fail
 
 # Netlist checks
 scan-shift:
 	$(CHECK_SIMULATOR) scripts/scan_shift --netlist $(CHECK_NETLIST) --scan-report $(SCAN_REPORT) \
 	  --out $(CHECKS_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
+
+# Clock gate test enables alone, without the simulator or the scan report
+scan-gate-enable:
+	python3 scripts/scan_shift --gates-only --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_gate_enable
+
+# The same item on a copy with SE of the first clock gate on scan_en tied to 1'b0. The check must
+# fail and name that gate.
+GATE_FAIL_DIR = $(CHECKS_DIR)/scan_gate_fail
+
+scan-gate-enable-fail:
+	@mkdir -p $(GATE_FAIL_DIR)
+	@python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_common as common; \
+	  netlist = common.Netlist(sys.argv[1]); drivers = netlist.drivers(common.cell_outputs(netlist.masters())); \
+	  gate = next(instance for instance in netlist.instances.values() if common.CLOCK_GATE.match(instance.master) \
+	    for found, _, inverters in [common.buffer_tree_source(netlist, drivers, instance.pins.get("SE"))] \
+	    if found == ("port", "scan_en") and len(inverters) % 2 == 0); \
+	  open(sys.argv[2], "w").write(netlist.with_pin(gate.name, "SE", "1'\''b0")); print(gate.name)' \
+	  $(CHECK_NETLIST) $(GATE_FAIL_DIR)/netlist.v > $(GATE_FAIL_DIR)/gate.txt || \
+	  { echo "FAIL scan-gate-enable-fail: no copy written from $(CHECK_NETLIST)"; exit 1; }
+	@gate=$$(cat $(GATE_FAIL_DIR)/gate.txt); \
+	if python3 scripts/scan_shift --gates-only --netlist $(GATE_FAIL_DIR)/netlist.v --out $(GATE_FAIL_DIR) \
+	     > $(GATE_FAIL_DIR)/check.log 2>&1; then \
+	  echo "FAIL scan-gate-enable-fail: the check passed SE of $$gate tied to 1'b0, log $(GATE_FAIL_DIR)/check.log"; exit 1; \
+	elif grep -E "^FAIL " $(GATE_FAIL_DIR)/check.log | grep -F -- "$$gate SE"; then \
+	  echo "PASS scan-gate-enable-fail: the check failed on $$gate with SE tied to 1'b0"; \
+	else \
+	  echo "FAIL scan-gate-enable-fail: no FAIL line names $$gate, log $(GATE_FAIL_DIR)/check.log"; exit 1; \
+	fi
 
 CHECK_DESIGN ?= design.json
 

@@ -9,6 +9,9 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/func.sdc
+# Settings of a derivative that the script reads last before synthesis (release 1.5's power
+# settings); empty for releases 1.0 to 1.4
+SYNTH_SETTINGS ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/pipal_tja.v
 
 EQUIV_NETLIST ?= $(FLOW_DIR)/3_place.v
@@ -36,13 +39,13 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call refresh_digest,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl,GRID_ROWS=$(GRID_ROWS) $(shell gatesyn --version))
+	$(call refresh_digest,$(RTL_FILES) tools/synth.tcl $(SYNTH_SETTINGS) $(SYNTH_SDC) /opt/signoff/sdc.tcl,GRID_ROWS=$(GRID_ROWS) $(shell gatesyn --version))
 
 # The old netlist stays in place while the new one is built, because the layout may be reading it.
 # A failed run removes it, so that the next make tries again.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	GRID_ROWS=$(GRID_ROWS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	GRID_ROWS=$(GRID_ROWS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SETTINGS=$(SYNTH_SETTINGS) \
 	  gatesyn tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log

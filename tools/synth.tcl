@@ -58,6 +58,12 @@ set_input_delay -clock core_ports 375 [get_ports out_tready]
 set_input_delay -clock ring_ports 3400 [get_ports {ring_in_valid ring_in_data[*] ring_in_first ring_in_last ring_out_ready}]
 set_output_delay -clock ring_ports 1800 [get_ports {ring_in_ready ring_out_valid ring_out_data[*] ring_out_first ring_out_last}]
 
+# Settings of a derivative, such as release 1.5's power settings, read last before synthesis
+set extra_settings [setting SYNTH_SETTINGS ""]
+if {$extra_settings ne ""} {
+    source $extra_settings
+}
+
 synthesize -stages $out_dir/stages
 
 # Results

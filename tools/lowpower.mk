@@ -1,0 +1,108 @@
+# Release 1.5: a power recovery of release 1.4, a new layout of its function in its outline and
+# pins; included by the top Makefile after metal.mk.
+#
+# The source is release 1.4's twice-patched copy with the power patch applied last to a copy of
+# its own under build/lowpower/src; eco_source.py refuses a power patch with any hunk outside the
+# RTL. Synthesis runs the same script at 833.333 ps with the power settings of
+# tools/synth_lowpower.tcl, and the stages of flow.mk run in build/lowpower/flow with
+# flow/lowpower.tcl.
+
+LOWPOWER_DIR ?= build/lowpower
+LOWPOWER_SRC := $(LOWPOWER_DIR)/src
+LOWPOWER_PATCH := eco/power.patch
+LOWPOWER_SYNTH_DIR := $(LOWPOWER_DIR)/synth
+LOWPOWER_NETLIST := $(LOWPOWER_SYNTH_DIR)/pipal_tja.v
+LOWPOWER_SYNTH_SETTINGS := tools/synth_lowpower.tcl
+LOWPOWER_FLOW_DIR ?= $(LOWPOWER_DIR)/flow
+LOWPOWER_SETTINGS := flow/lowpower.tcl
+LOWPOWER_SPARE_MAP := doc/spare_map_1.5.csv
+
+.PHONY: lowpower-src lowpower-synth lowpower-patch-check-fail
+
+lowpower-src: $(LOWPOWER_SRC)/design.json
+
+$(LOWPOWER_DIR)/src.inputs: FORCE
+	$(call flow_stamp,$(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv model/*.sv)) design.json $(METAL_PATCHES) $(LOWPOWER_PATCH) scripts/eco_source.py,$(METAL_PATCHES) $(LOWPOWER_PATCH))
+
+$(LOWPOWER_SRC)/design.json: $(LOWPOWER_DIR)/src.inputs
+	python3 scripts/eco_source.py --out $(LOWPOWER_SRC) $(METAL_PATCHES) --rtl-only $(LOWPOWER_PATCH)
+
+# The power patch with a bench hunk added must be refused, and the copy not made.
+lowpower-patch-check-fail:
+	@mkdir -p $(LOWPOWER_DIR)/check_fail
+	@cat $(LOWPOWER_PATCH) tests/cases/power_patch_bench_hunk.patch > $(LOWPOWER_DIR)/check_fail/bench_hunk.patch
+	@if python3 scripts/eco_source.py --out $(LOWPOWER_DIR)/check_fail/src $(METAL_PATCHES) \
+	     --rtl-only $(LOWPOWER_DIR)/check_fail/bench_hunk.patch > $(LOWPOWER_DIR)/check_fail/eco_source.log 2>&1; then \
+	  echo "FAIL lowpower-patch-check-fail: a power patch with a bench hunk was applied"; exit 1; \
+	elif grep -E "is refused: a hunk changes tb/" $(LOWPOWER_DIR)/check_fail/eco_source.log \
+	     && test ! -e $(LOWPOWER_DIR)/check_fail/src; then \
+	  echo "PASS lowpower-patch-check-fail: the bench hunk was refused and no copy was made"; \
+	else \
+	  echo "FAIL lowpower-patch-check-fail: no refusal names the bench hunk, log $(LOWPOWER_DIR)/check_fail/eco_source.log"; exit 1; \
+	fi
+
+# Synthesis of the thrice-patched copy, by the same script with the power settings
+lowpower-synth: $(LOWPOWER_SRC)/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LOWPOWER_SYNTH_DIR) SYNTH_SETTINGS=$(LOWPOWER_SYNTH_SETTINGS) \
+	  RTL_FILES="$(sort $(wildcard $(LOWPOWER_SRC)/rtl/*.sv))"
+
+# Layout stages
+LOWPOWER_FLOW_VARS = FLOW_DIR=$(LOWPOWER_FLOW_DIR) FLOW_NETLIST=$(LOWPOWER_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+                     FLOW_SETTINGS_EXTRA=$(LOWPOWER_SETTINGS) \
+                     FLOW_EXTRA_INPUTS="$(COMPACT_SETTINGS) $(COMPACT_PIN_TABLE) flow/spares.tcl" \
+                     FROZEN_DEF= FINISH_FROM=5_1_hold
+
+.PHONY: lowpower-floorplan lowpower-place lowpower-cts lowpower-route lowpower-finish lowpower-gds \
+  lowpower-picture lowpower-check-floorplan lowpower-check-floorplan-routed lowpower-spare-map \
+  lowpower-spare-map-check lowpower-spare-map-fail
+
+lowpower-floorplan lowpower-place lowpower-cts lowpower-route lowpower-finish lowpower-gds lowpower-picture: lowpower-synth
+	@$(MAKE) --no-print-directory $(patsubst lowpower-%,%,$(subst lowpower-picture,lowpower-layout-picture,$@)) \
+	  $(LOWPOWER_FLOW_VARS)
+
+lowpower-check-floorplan: lowpower-synth
+	@$(MAKE) --no-print-directory check-floorplan $(LOWPOWER_FLOW_VARS)
+
+lowpower-check-floorplan-routed: lowpower-synth
+	@$(MAKE) --no-print-directory check-floorplan-routed $(LOWPOWER_FLOW_VARS)
+
+lowpower-spare-map: lowpower-finish
+	python3 scripts/spare_map.py --def $(LOWPOWER_FLOW_DIR)/final.def --out $(LOWPOWER_SPARE_MAP)
+
+lowpower-spare-map-check: lowpower-finish
+	python3 scripts/spare_map.py --def $(LOWPOWER_FLOW_DIR)/final.def --check $(LOWPOWER_SPARE_MAP)
+
+# Power on the workload's activity over the locked window, for a stage of a layout: the stage's
+# netlist runs the workload in the simulator, which dumps the window, and laypnr reads the dump
+# with the stage's parasitics (placement estimates, or POWER_SPEF).
+POWER_FROM_NS := 2000
+POWER_TO_NS := 7000
+POWER_FLOW_DIR ?= $(LOWPOWER_FLOW_DIR)
+POWER_DESIGN ?= $(LOWPOWER_SRC)/design.json
+POWER_SPEF ?=
+POWER_THREADS ?= 4
+POWER_DIR = $(POWER_FLOW_DIR)/power_$*
+
+.PHONY: power-report-%
+.PRECIOUS: $(POWER_FLOW_DIR)/power_%/breakdown.txt
+
+power-report-%: $(POWER_FLOW_DIR)/power_%/breakdown.txt
+	@head -n 12 $<
+
+$(POWER_FLOW_DIR)/power_%/breakdown.txt: $(POWER_FLOW_DIR)/%.odb scripts/power_report.tcl scripts/power_activity \
+    scripts/power_breakdown.py
+	@mkdir -p $(POWER_DIR)
+	POWER_STEP=netlist POWER_DB=$< POWER_OUT=$(POWER_DIR) laypnr -threads $(POWER_THREADS) -no_splash -exit \
+	  scripts/power_report.tcl > $(POWER_DIR)/netlist.log 2>&1 || { tail -n 20 $(POWER_DIR)/netlist.log; exit 1; }
+	SIMULATOR="sh tools/simulate.sh" SIM_THREADS=$(POWER_THREADS) SIM_BUILD_THREADS=$(POWER_THREADS) \
+	  python3 scripts/power_activity --netlist $(POWER_DIR)/netlist.v --design $(POWER_DESIGN) --out $(POWER_DIR) \
+	  --from-ns $(POWER_FROM_NS) --to-ns $(POWER_TO_NS)
+	POWER_STEP=power POWER_DB=$< POWER_OUT=$(POWER_DIR) POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_DIR)/window.vcd \
+	  POWER_SCOPE=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(POWER_DESIGN))/dut \
+	  POWER_FROM_NS=$(POWER_FROM_NS) POWER_TO_NS=$(POWER_TO_NS) laypnr -threads $(POWER_THREADS) -no_splash -exit \
+	  scripts/power_report.tcl > $(POWER_DIR)/power.log 2>&1 || { tail -n 20 $(POWER_DIR)/power.log; exit 1; }
+	@cat $(POWER_DIR)/summary.txt
+	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --netlist $(POWER_DIR)/netlist.v \
+	  --vcd $(POWER_DIR)/window.vcd --from-ns $(POWER_FROM_NS) --to-ns $(POWER_TO_NS) \
+	  --out $@ --csv $(POWER_DIR)/registers.csv
+	rm -f $(POWER_DIR)/window.vcd
