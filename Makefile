@@ -17,6 +17,7 @@ include tools/compact.mk
 include tools/metal.mk
 include tools/metal_bench.mk
 include tools/metal_checks.mk
+include tools/lowpower.mk
 
 .PHONY: all bench eco-bench s1400-bench mutants early test signoff signoff-scripts signoff-scripts-1.0 \
   signoff-scripts-1.1 signoff-scripts-1.2 signoff-scripts-1.3 signoff-scripts-1.4

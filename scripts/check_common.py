@@ -276,6 +276,49 @@ class Netlist:
         return self.text[:instance.start] + changed + self.text[instance.end:]
 
 
+# Clock gate test enables
+# The placer's repair puts inverter pairs as well as buffers on the scan_en tree, so a trace passes
+# both and the caller checks the inverter count.
+CLOCK_GATE = re.compile(r"^ICG")
+ENABLE_BUFFER = re.compile(r"^BUF\w*_ASAP7_75t_")
+ENABLE_INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
+
+
+def buffer_tree_source(netlist, drivers, net):
+    """Follows a net back through assigns, BUF and INV cells (A to Y). Returns its source, as
+    ("port", name), ("constant", value), ("open", None), ("undriven", net), ("cell", "master
+    name/pin"), ("concatenation", text) or ("loop", net), and the buffers and inverters passed."""
+    buffers = []
+    inverters = []
+    seen = set()
+    while True:
+        if net is None:
+            return ("open", None), buffers, inverters
+        if not isinstance(net, str):
+            return ("concatenation", "{%s}" % ", ".join(map(str, net))), buffers, inverters
+        if net in seen:
+            return ("loop", net), buffers, inverters
+        seen.add(net)
+        if net in netlist.assigns:
+            net = netlist.assigns[net]
+            continue
+        if re.match(r"\d+('|$)", net):
+            return ("constant", net), buffers, inverters
+        if netlist.ports.get(net) == "input":
+            return ("port", net), buffers, inverters
+        driver = drivers.get(net)
+        if driver is None:
+            return ("undriven", net), buffers, inverters
+        instance, pin = driver
+        if ENABLE_BUFFER.match(instance.master) and pin == "Y":
+            buffers.append(instance.name)
+        elif ENABLE_INVERTER.match(instance.master) and pin == "Y":
+            inverters.append(instance.name)
+        else:
+            return ("cell", "%s %s/%s" % (instance.master, instance.name, pin)), buffers, inverters
+        net = instance.pins.get("A")
+
+
 # Scan report of the stitching step
 class ScanReport:
     def __init__(self, scan_flops, table, chains):
@@ -322,7 +365,7 @@ def read_scan_report(path):
 
 
 # Simulator runs
-def simulate(files, top, folder, timeout_s):
+def simulate(files, top, folder, timeout_s, plusargs=()):
     """Runs the simulator hook on a file list; returns (exit code or None on time-out, output)."""
     command = os.environ.get("SIMULATOR", "").strip()
     if not command:
@@ -336,7 +379,7 @@ def simulate(files, top, folder, timeout_s):
     log_path = os.path.join(folder, "simulation.log")
     with open(log_path, "w") as log:
         try:
-            run = subprocess.run(shlex.split(command) + [file_list, top], stdout=log,
+            run = subprocess.run(shlex.split(command) + [file_list, top] + list(plusargs), stdout=log,
                                  stderr=subprocess.STDOUT, timeout=timeout_s)
             status = run.returncode
         except subprocess.TimeoutExpired:
