@@ -67,10 +67,10 @@ lowpower-check-floorplan-routed: lowpower-synth
 	@$(MAKE) --no-print-directory check-floorplan-routed $(LOWPOWER_FLOW_VARS)
 
 lowpower-spare-map: lowpower-finish
-	python3 scripts/spare_map.py --def $(LOWPOWER_FLOW_DIR)/final.def --out $(LOWPOWER_SPARE_MAP)
+	python3 scripts/spare_map.py --def $(LOWPOWER_FLOW_DIR)/final.def --layout "power recovery (release 1.5)" --out $(LOWPOWER_SPARE_MAP)
 
 lowpower-spare-map-check: lowpower-finish
-	python3 scripts/spare_map.py --def $(LOWPOWER_FLOW_DIR)/final.def --check $(LOWPOWER_SPARE_MAP)
+	python3 scripts/spare_map.py --def $(LOWPOWER_FLOW_DIR)/final.def --layout "power recovery (release 1.5)" --check $(LOWPOWER_SPARE_MAP)
 
 # Power on the workload's activity over the locked window, for a stage of a layout: the stage's
 # netlist runs the workload in the simulator, which dumps the window, and laypnr reads the dump
@@ -106,3 +106,46 @@ $(POWER_FLOW_DIR)/power_%/breakdown.txt: $(POWER_FLOW_DIR)/%.odb scripts/power_r
 	  --vcd $(POWER_DIR)/window.vcd --from-ns $(POWER_FROM_NS) --to-ns $(POWER_TO_NS) \
 	  --out $@ --csv $(POWER_DIR)/registers.csv
 	rm -f $(POWER_DIR)/window.vcd
+
+# Release 1.5's synthesis against release 1.4's RTL: every register and output of the
+# thrice-patched design equals release 1.4's, so the power patch changes no register's value.
+# The job is the main equivalence job, with release 1.4's RTL as the reference and release 1.5's
+# synthesis hints.
+LOWPOWER_EQUIV_DIR := $(LOWPOWER_DIR)/equiv_1.4
+.PHONY: lowpower-equiv-1.4
+
+lowpower-equiv-1.4: $(LOWPOWER_EQUIV_DIR)/equivalent
+
+$(LOWPOWER_EQUIV_DIR)/inputs.sha256: lowpower-synth metal-synth FORCE
+	$(call refresh_digest,$(LOWPOWER_NETLIST) $(sort $(wildcard $(METAL_SRC)/rtl/*.sv)) tools/equiv.yaml.in tools/lowpower.mk,$(EQUIV_THREADS) $(EQUIV_WALL_S) $(shell eqcheck --version))
+
+$(LOWPOWER_EQUIV_DIR)/equivalent: $(LOWPOWER_EQUIV_DIR)/inputs.sha256
+	rm -rf $@ $(LOWPOWER_EQUIV_DIR)/in $(LOWPOWER_EQUIV_DIR)/report.json $(LOWPOWER_EQUIV_DIR)/eqcheck.log
+	mkdir -p $(LOWPOWER_EQUIV_DIR)/in
+	gatesyn ref --top pipal_tja $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	  --findings $(LOWPOWER_EQUIV_DIR)/in/ref.found -o $(LOWPOWER_EQUIV_DIR)/in/ref.v $(sort $(wildcard $(METAL_SRC)/rtl/*.sv)) \
+	  > $(LOWPOWER_EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(LOWPOWER_EQUIV_DIR)/ref.log; exit 1; }
+	perl -0777 -pe 's/(module\s+pipal_tja\s*\([^;]*?)\s*,\s*scan_out\s*\)/$$1)/ or die "scan_out is not the last port\n"; \
+	               s/\boutput(\s+\[15:0\]\s*)scan_out\s*;/wire$$1scan_out;/ or die "scan_out is no output\n"' \
+	  $(LOWPOWER_NETLIST) > $(LOWPOWER_EQUIV_DIR)/in/netlist.v
+	cp -r $(LOWPOWER_SYNTH_DIR)/stages $(LOWPOWER_EQUIV_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	  tools/equiv.yaml.in > $(LOWPOWER_EQUIV_DIR)/job.yaml
+	cd "$$(readlink -f $(LOWPOWER_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -n 1 eqcheck.out; exit $$status
+	touch $@
+
+# Picture of release 1.5's clock tree: its clock nets over the placed cells, drawn by OpenROAD's
+# viewer off screen
+.PHONY: lowpower-clock-picture
+
+lowpower-clock-picture: $(LOWPOWER_FLOW_DIR)/clock_tree.png
+
+$(LOWPOWER_FLOW_DIR)/clock_tree.inputs: $(LOWPOWER_FLOW_DIR)/final.def FORCE
+	$(call flow_stamp,$< flow/settings.tcl flow/clock_picture.tcl,$(OPENROAD_VERSION))
+
+$(LOWPOWER_FLOW_DIR)/clock_tree.png: $(LOWPOWER_FLOW_DIR)/clock_tree.inputs
+	rm -f $@
+	FLOW_DIR=$(LOWPOWER_FLOW_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	  flow/clock_picture.tcl > $(LOWPOWER_FLOW_DIR)/clock_tree.log 2>&1 || { tail -n 20 $(LOWPOWER_FLOW_DIR)/clock_tree.log; exit 1; }
+	@test -s $@
