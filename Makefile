@@ -5,8 +5,11 @@ ECO_CONFIG := signoff/pipal_tja_eco.toml
 S1400_CONFIG := signoff/pipal_tja_1400.toml
 COMPACT_CONFIG := signoff/pipal_tja_compact.toml
 METAL_CONFIG := signoff/pipal_tja_metal.toml
+LOWPOWER_CONFIG := signoff/pipal_tja_lowpower.toml
 .DEFAULT_GOAL := all
 SIGNOFF_JOBS ?= 8
+# make signoff runs the six configurations in three lanes of two, side by side
+SIGNOFF_LANE_JOBS ?= 5
 
 include tools/synth.mk
 include tools/flow.mk
@@ -19,13 +22,14 @@ include tools/metal_bench.mk
 include tools/metal_checks.mk
 include tools/lowpower.mk
 
-.PHONY: all bench eco-bench s1400-bench mutants early test signoff signoff-scripts signoff-scripts-1.0 \
-  signoff-scripts-1.1 signoff-scripts-1.2 signoff-scripts-1.3 signoff-scripts-1.4
+.PHONY: all bench eco-bench s1400-bench mutants early lowpower-early test signoff signoff-scripts signoff-scripts-1.0 \
+  signoff-scripts-1.1 signoff-scripts-1.2 signoff-scripts-1.3 signoff-scripts-1.4 signoff-scripts-1.5
 
 # Release 1.0 from the frozen RTL, release 1.1 as an ECO on its routed database, release 1.2,
 # the 1.4 GHz speed grade of release 1.1 in its outline, and release 1.3, the compact derivative
-# of release 1.1, and release 1.4, the metal-only ECO on release 1.3
-all: gds eco-gds s1400-gds compact-gds metal-gds
+# of release 1.1, release 1.4, the metal-only ECO on release 1.3, and release 1.5, the power
+# recovery of release 1.4
+all: gds eco-gds s1400-gds compact-gds metal-gds lowpower-gds
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -53,15 +57,25 @@ early: $(FLOW_DIR)/3_place.def
 test:
 	sh scripts/run_checks.sh
 
-# Whole sign-off of the four releases, then the project's own checks on the four layouts
-# Each layout's checks read the parasitics of its own sign-off run.
-signoff: gds eco-gds s1400-gds $(S1400_DESIGN) compact-gds metal-gds metal-synth
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_eco || status=1; \
-	signoff run $(S1400_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_1400 || status=1; \
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_compact || status=1; \
-	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pipal_tja_metal || status=1; \
+# Whole sign-off of the six releases, then the project's own checks on the six layouts
+# The configurations run in three lanes of two, each lane in order; a lane's log is kept beside
+# its runs. Each layout's checks read the parasitics of its own sign-off run.
+SIGNOFF_LANES := "$(SIGNOFF_CONFIG) $(ECO_CONFIG)" "$(S1400_CONFIG) $(COMPACT_CONFIG)" "$(METAL_CONFIG) $(LOWPOWER_CONFIG)"
+
+signoff: gds eco-gds s1400-gds $(S1400_DESIGN) compact-gds metal-gds metal-synth lowpower-gds
+	@mkdir -p build/signoff
+	@lane=0; for configs in $(SIGNOFF_LANES); do \
+	  lane=$$((lane + 1)); \
+	  ( status=0; for config in $$configs; do \
+	      name=$$(basename $$config .toml); \
+	      signoff run $$config -j $(SIGNOFF_LANE_JOBS) --out build/signoff/$$name || status=1; \
+	    done; exit $$status ) > build/signoff/lane$$lane.log 2>&1 & \
+	  eval "pid$$lane=$$!"; \
+	done; \
+	status=0; for lane in 1 2 3; do \
+	  eval "wait \$$pid$$lane" || status=1; \
+	  grep -h "^SIGNOFF " build/signoff/lane$$lane.log; \
+	done; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
@@ -69,11 +83,9 @@ SIGNOFF_SCRIPTS := scan-shift reset-state clock-figures fixed-paths hold-endpoin
 
 signoff-scripts:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-scripts-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-1.2 || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-1.3 || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-1.4 || status=1; \
+	for release in 1.0 1.1 1.2 1.3 1.4 1.5; do \
+	  $(MAKE) --no-print-directory signoff-scripts-$$release || status=1; \
+	done; \
 	exit $$status
 
 signoff-scripts-1.0: gds
@@ -136,3 +148,22 @@ signoff-scripts-1.4: metal-gds
 	  $(MAKE) --no-print-directory $$target || { echo "release 1.4 $$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release 1.5's checks: the same scripts on its layout and sign-off parasitics, the clock gates'
+# test enables in its routed netlist, the floorplan check on the routed layout and the spare map.
+signoff-scripts-1.5: lowpower-gds
+	@status=0; \
+	for target in $(SIGNOFF_SCRIPTS) scan-gate-enable; do \
+	  $(MAKE) --no-print-directory $$target CHECK_SPEF=build/signoff/pipal_tja_lowpower/parasitics \
+	    CHECK_NETLIST=$(LOWPOWER_FLOW_DIR)/final.v SCAN_REPORT=$(LOWPOWER_FLOW_DIR)/reports/scan_chains.txt \
+	    CHECK_DB=$(LOWPOWER_FLOW_DIR)/final.odb CHECKS_DIR=$(LOWPOWER_FLOW_DIR)/checks CHECK_DESIGN=$(LOWPOWER_SRC)/design.json \
+	    || { echo "release 1.5 $$target: FAILED"; status=1; }; \
+	done; \
+	for target in lowpower-check-floorplan-routed lowpower-spare-map-check lowpower-equiv-1.4; do \
+	  $(MAKE) --no-print-directory $$target || { echo "release 1.5 $$target: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Release 1.5's constraints and taps on its placed design
+lowpower-early: lowpower-place
+	signoff run $(LOWPOWER_CONFIG) -j $(SIGNOFF_JOBS) --early $(LOWPOWER_FLOW_DIR)/3_place.def --out build/signoff/lowpower_early

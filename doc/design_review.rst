@@ -695,3 +695,82 @@ the ECO stage's second run on release 1.3's final database
      - the bench checks and run metal2 with the changed bench (12 of 12
        runs on the RTL and on both netlists)
      - closed
+
+Review of the power recovery
+----------------------------
+
+These findings on the plan's section Power recovery on the metal-only
+revision came before release 1.5's layout. The layout is the lowpower flow
+with the power patch and the leaf settings of attempt 3
+(runs/power3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - high
+     - A goal on the whole run's average would credit gating in the set-up
+       and idle parts of the run, and fall with any change that lengthens
+       the run, with the join drawing as much as before.
+     - The locked goal reads the standard cells' power over 2,000 to
+       7,000 ns, inside the join. The RTL keeps release 1.4's registers and
+       the workload its 10,353 core cycles.
+     - the goal ``cell_power_mw`` in the whole run lowpower1; the workload's
+       cycle count in the sign-off bench and in every power report's
+       workload run (runs/power0.rst to runs/power3.rst); release 1.5's
+       synthesis proved equal to release 1.4's RTL (``make
+       lowpower-equiv-1.4``)
+     - closed
+   * - P2
+     - serious
+     - A power patch that thinned the workload's match vectors would lower
+       the power with the bench, lock and goals passing.
+     - Release 1.4's operator patch is locked. The power patch is applied
+       with ``--rtl-only``, and the copy is refused for any hunk outside
+       rtl/ or any change to the design description beyond added RTL files.
+     - sign-off's lock check; ``make lowpower-patch-check-fail`` (the power
+       patch with a bench hunk that drops two of the workload's equal cell
+       values is refused and no copy is made), in CI
+     - closed
+   * - P3
+     - serious
+     - Synthesis ties the test enable of a clock gate that it converts, so in
+       shift such a gate clocks its flops only when the shifted bits enable
+       it, while the placement-stage power report still credits the saving.
+     - The placement stage moves the test enable of every clock gate that is
+       not on ``scan_en`` to it (108 gates, report
+       ``clock_gate_test_enables.txt``). The scan check fails on any clock
+       gate whose test enable is not driven from ``scan_en`` through buffers
+       or pairs of inverters.
+     - the scan shift simulation through all 16 chains of release 1.5's
+       routed netlist; ``make scan-gate-enable`` on it (325 gates) and
+       ``make scan-gate-enable-fail`` (one gate's test enable tied low), in
+       CI on the placed netlist; the check fails on the synthesis netlist,
+       whose 108 converted gates sit on a tie cell
+     - closed
+   * - P4
+     - medium
+     - A slower tree moves the clock latency, so a chip balanced for release
+       1.4 would lose ingress and egress hold margin at FF.
+     - Release 1.5 drops into release 1.4's place, and the chip balances
+       its clock against release 1.5's own timing models; the integration
+       notes give the latency at SS and FF beside release 1.4's.
+     - the clock trace of release 1.5 and its views (``make views
+       RELEASE=1.5``); *Integration*, section Power recovery
+     - closed
+   * - P5
+     - low
+     - Vt counted as a lever of its own would give at most about 0.3 mW and
+       still count as one of the three attempts.
+     - Vt goes with buffer size. Every attempt covers a material part of
+       the 2.65 mW gap by the breakdown.
+     - the attempts' records: the tree (1.8 mW at the clock tree stage),
+       clock gates (0.9 mW) and the leaves (0.45 mW)
+     - closed

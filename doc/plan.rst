@@ -816,6 +816,95 @@ Closure is judged at placement and global route first, by the timing
 classes of the earlier records, the placer's density line, a density map and
 the congestion report beside release 1.1's (runs/compact1.rst).
 
+Power recovery (release 1.5)
+----------------------------
+
+The chip carries four copies of the block, and its next tape-out gives each
+less power than release 1.4 draws on the workload. Release 1.5 is a new
+layout of release 1.4's function in release 1.4's die, pins and supply grid,
+with the standard cells' power over the workload's join window at most
+15.0 mW. Its configuration is signoff/pipal_tja_lowpower.toml and its
+layout settings flow/lowpower.tcl, read after the compact's.
+
+Goal. Sign-off reads power on the final netlist with extracted parasitics,
+in the functional mode at TT, on the activity of the workload run. The
+figure is ``power_mw - macro_power_mw`` over 2,000 to 7,000 ns, which lies
+inside the join: the job starts at 661 ns, its first pairs leave at
+1,082 ns and its last at 8,117 ns. A whole-run average would also credit
+gating in the set-up and idle parts of the run. The SRAMs' share,
+``macro_power_mw``, is the specification's estimates (20 mW) plus the
+macros' own Liberty power, which is a fixed energy on every clock edge, so
+the SRAMs' clocks and enables stay as they are. Release 1.4 draws
+64.305 mW over the window, 46.658 mW of it in the SRAMs, which leaves
+17.647 mW of standard cells (run power0). The goal is 85% of that, 15.0 mW,
+2.65 mW less.
+
+Breakdown. The table splits release 1.4's 17.647 mW by part (run power0).
+The clock tree and the flops are 81% of it.
+
+================================  ======  =======================================
+part                              cells   mW over the window (internal, switching)
+================================  ======  =======================================
+clock tree buffers, all SLVT      518     5.552 (2.373, 3.149)
+clock gates (186 of 215 DC)       215     0.614
+flops                             15,558  8.716 (8.217, 0.492)
+other logic and port buffers      30,631  2.672
+hold buffers                      2,106   0.092
+================================  ======  =======================================
+
+Of the flops' 8.716 mW, 4.297 mW is the grid's inner key pipeline, 2,304
+flops that are clocked in every cycle of a pass by design. In an average
+cycle of the window 4,792 flops are clocked and 663 load a new value. The
+two filter banks' 512 flops are clocked in every cycle and never load
+inside the window (0.754 mW), since each bit has its own write enable and
+synthesis keeps a multiplexer for it. The tree's 186 buffers above the
+clock gates switch in every cycle and draw 3.2 mW. A DC clock gate has a
+clock pin of 5.94 fF at TT and a gate without DC 2.19 fF, whatever its
+drive, and a BUFx12f has an input of 2.44 fF where a BUFx8 has 0.88 fF.
+
+Levers, in the order of their expected saving:
+
+=====================================  ===============  =========================================
+lever                                  expected saving  how
+=====================================  ===============  =========================================
+clock tree: structure, size, Vt        1.5 to 2.0 mW    LVT buffers up to BUFx8 below a BUFx12f
+                                                        root, gates without DC, 40 ps skew bound
+clock gates for enable registers       0.9 to 1.2 mW    the filter bits behind one gate on the
+                                                        bank's write enable (RTL), synthesis
+                                                        converting enables of four bits or more
+leaf slew and clustering               0.2 to 0.4 mW    a scan flop's clock pin draws the same
+                                                        energy at 10 and 80 ps of slew, so leaves
+                                                        may drive 45 pins at a slower edge
+sizing of the logic                    0.1 to 0.2 mW    little of the logic is off the critical
+                                                        paths' cones
+=====================================  ===============  =========================================
+
+Vt alone moves little at TT, where all cells leak about 0.08 mW, so it goes
+with buffer size. Each attempt is judged on a power report of its clock
+tree stage on the workload's activity (tools/lowpower.mk, target
+``power-report-STAGE``): the stage's netlist runs the workload in the
+simulator, which dumps the window, and the report reads the dump with
+placement estimates or extracted parasitics. On release 1.4's routed layout
+with sign-off's TT parasitics it reads 17.613 mW, 0.2% under sign-off. The
+attempts and their figures are in runs/power1.rst to runs/power3.rst.
+
+The source is release 1.4's twice-patched copy with a third patch,
+eco/power.patch, applied last to a copy of its own. It may change RTL files
+under rtl/ alone (and add RTL files to the design description's list), and
+the copy is refused otherwise. It gives each inner bank's filter bits a
+clock gate that opens only on a write of that bank. No register changes its
+value, so the patch lists none, and release 1.5's synthesis is proved equal
+to release 1.4's RTL at every register and output (``make
+lowpower-equiv-1.4``). Synthesis runs the same script with
+tools/synth_lowpower.tcl, which turns register enables of four bits or more
+into clock gates. It ties their test enables, and the placement stage moves
+all 108 of them to ``scan_en``.
+
+Clock latency. The tree is slower than release 1.4's, so release 1.5 drops
+into release 1.4's place (same LEF, pins and supply grid) but the chip
+balances its clock against release 1.5's own timing models (*Integration*,
+section Power recovery).
+
 Verification
 ------------
 

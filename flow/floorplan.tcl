@@ -64,8 +64,16 @@ foreach inst [$block getInsts] {
 # ratio and the core is what is left inside the margins. With the core width
 # 1.6 H + 1.2 m for a core height H and margin m, the height that gives the
 # target area solves 1.6 H^2 + 1.2 m H - A = 0.
-# A frozen outline keeps the die of its DEF and the same margins.
-if {$frozen_def eq ""} {
+# A frozen outline keeps the die of its DEF and the same margins, and so
+# does a die that the settings give as die_outline {width height}.
+if {$frozen_def eq "" && [info exists die_outline]} {
+  lassign $die_outline die_ux die_uy
+  set core_height [snap [expr {$die_uy - 2 * $die_margin}] $row_height down]
+  if {abs($core_height + 2 * $die_margin - $die_uy) > 1e-6} {
+    error "floorplan: the die's height $die_uy leaves no whole number of rows inside the margins"
+  }
+  puts "floorplan: die from the settings"
+} elseif {$frozen_def eq ""} {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set exact_height [expr {(-1.2 * $die_margin + sqrt(1.44 * $die_margin ** 2 + 6.4 * $core_area)) / 3.2}]
   set core_height [snap $exact_height $row_height nearest]

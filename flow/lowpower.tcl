@@ -7,9 +7,14 @@
 
 source [file dirname [info script]]/compact.tcl
 
+# Outline
+# Release 1.4's die, which the chip's floorplan holds. Clock gating leaves fewer cells than
+# release 1.3 had, so the compact's 65% would give a smaller die.
+set die_outline {165.456 103.410}
+
 # Clock gates
 # Every ICG without DC has the same clock pin capacitance, 2.19 fF at TT, whatever its drive;
-# the DC gates have 5.94 fF. In release 1.4 repair had made 166 of the 215 gates DC ones, whose
+# the DC gates have 5.94 fF. In release 1.4 repair had made 186 of the 215 gates DC ones, whose
 # clock pins the tree drives in every cycle. The layout keeps to the gates without DC, and puts
 # buffers behind a gate where its flops need them; those run only while the gate is open.
 lappend dont_use *ICG*DC*_ASAP7*
@@ -19,14 +24,19 @@ lappend dont_use *ICG*DC*_ASAP7*
 # and 235 ps of insertion against limits of 80 and 350 ps; it drew 5.55 mW over the window,
 # 3.2 mW of it in the 186 buffers above the clock gates, which switch in every cycle. A BUFx12f
 # has 2.44 fF of input capacitance and a BUFx8 0.88 fF, and a smaller cell switches less of its
-# own. The tree is built from LVT buffers up to BUFx8, with a larger root; the sinks are
-# clustered 30 to a leaf buffer within 40 um, and the skew bound is 40 ps, half the limit, so the
-# builder adds fewer balancing buffers.
+# own. The tree is built from LVT buffers, with a BUFx12f root, and a skew bound of 40 ps.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
-set clock_sink_cluster 30
-set clock_sink_diameter 40
+
+# Leaves
+# A scan flop's clock pin draws the same energy at a slew of 10 ps as at 80 ps (within 2% in
+# the TT tables), so a slower leaf edge costs the flops nothing and lets one leaf buffer drive
+# more of them. The tree builder aims at 4/5 of the clock-path transition given here, 76 ps at
+# SS, which stays under sign-off's 60 ps at TT; the leaves take up to 45 pins within 50 um.
+set clock_leaf_transition 95
+set clock_sink_cluster 45
+set clock_sink_diameter 50
 
 # Test enables of the clock gates that synthesis converts from register enables: synthesis
 # ties them low, and here they are moved to scan_en before placement, so that the scan_en tree
@@ -87,6 +97,7 @@ proc hook_place_start {} {
 }
 
 proc hook_cts_start {} {
-  global clock_sink_cluster clock_sink_diameter
+  global clock_sink_cluster clock_sink_diameter clock_leaf_transition
   set_cts_config -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter
+  set_max_transition -clock_path $clock_leaf_transition [all_clocks]
 }

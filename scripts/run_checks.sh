@@ -42,6 +42,12 @@ step early_signoff make early
 step compact_placement make compact-place
 step compact_floorplan_check make compact-check-floorplan
 step compact_pin_order_fail make compact-check-floorplan-fail
+step lowpower_patch_check_fail make lowpower-patch-check-fail
+step lowpower_placement make lowpower-place
+step lowpower_floorplan_check make lowpower-check-floorplan
+step lowpower_gate_enables make scan-gate-enable CHECK_NETLIST=build/lowpower/flow/3_place.v CHECKS_DIR=build/lowpower/flow/checks
+step lowpower_gate_enables_fail make scan-gate-enable-fail CHECK_NETLIST=build/lowpower/flow/3_place.v CHECKS_DIR=build/lowpower/flow/checks
+step lowpower_early_signoff make lowpower-early
 
 if [ -n "$failures" ]; then
     echo "failed steps:$failures"
