@@ -81,15 +81,17 @@ POWER_FLOW_DIR ?= $(LOWPOWER_FLOW_DIR)
 POWER_DESIGN ?= $(LOWPOWER_SRC)/design.json
 POWER_SPEF ?=
 POWER_THREADS ?= 4
-POWER_DIR = $(POWER_FLOW_DIR)/power_$*
+# A tag keeps a report over another window apart, such as _run for the whole run.
+POWER_TAG ?=
+POWER_DIR = $(POWER_FLOW_DIR)/power_$*$(POWER_TAG)
 
 .PHONY: power-report-%
-.PRECIOUS: $(POWER_FLOW_DIR)/power_%/breakdown.txt
+.PRECIOUS: $(POWER_FLOW_DIR)/power_%$(POWER_TAG)/breakdown.txt
 
-power-report-%: $(POWER_FLOW_DIR)/power_%/breakdown.txt
+power-report-%: $(POWER_FLOW_DIR)/power_%$(POWER_TAG)/breakdown.txt
 	@head -n 12 $<
 
-$(POWER_FLOW_DIR)/power_%/breakdown.txt: $(POWER_FLOW_DIR)/%.odb scripts/power_report.tcl scripts/power_activity \
+$(POWER_FLOW_DIR)/power_%$(POWER_TAG)/breakdown.txt: $(POWER_FLOW_DIR)/%.odb scripts/power_report.tcl scripts/power_activity \
     scripts/power_breakdown.py
 	@mkdir -p $(POWER_DIR)
 	POWER_STEP=netlist POWER_DB=$< POWER_OUT=$(POWER_DIR) laypnr -threads $(POWER_THREADS) -no_splash -exit \
