@@ -640,6 +640,84 @@ On the workload, sign-off estimated 63.18 mW at TT, as for release 1.3,
 sign-off adds to 26.65 mW from the macros' own Liberty), and a static drop
 of 1.19% on VDD and 0.85% on VSS.
 
+Power recovery
+--------------
+
+Release 1.5 is a new layout of release 1.4's function, with the standard
+cells' power over the workload's join window cut from 17.65 to 14.47 mW.
+Its die, pins, pin order and M8 and M9 grid are release 1.4's, and so is its
+abstract, line for line, so it drops into release 1.4's place on the chip's
+floorplan and supply grid. Its clock latency is not release 1.4's, so the
+chip balances its clock against release 1.5's own timing models. Measured
+figures come from its whole sign-off (run lowpower1) and the project's
+scripts on the same layout with that run's parasitics (runs/lowpower1.rst).
+
+What stays
+~~~~~~~~~~
+
+- The abstract: ``make check-views RELEASE=1.5`` found release 1.5's LEF
+  equal to release 1.4's, 2,944 lines (``LEF against earlier``).
+- The ports, the pins and their order, the outline and the M8, V7, V8 and
+  M9 supply grid (sign-off's ``frozen`` check against release 1.4's final
+  DEF: 0 changes), the constraints of both modes and the port budgets.
+- The function cycle for cycle at the ports, ``REVISION`` ``8'h03`` and
+  codes 0 to 7. Release 1.5's synthesis is proved equal to release 1.4's
+  RTL at every register and output.
+- 16 scan chains, 45 spare clusters of the same cell mix
+  (doc/spare_map_1.5.csv, ``pipal_tja_spares.csv`` in the views), so that
+  metal-only fixes stay possible on release 1.5 too.
+
+What changes
+~~~~~~~~~~~~
+
+Every mask: the placement, the clock tree and all routing are new. The
+scan chains hold other flops in another order (1,011 or 1,012 on chains 0 to
+14, 392 on chain 15), so the tester takes release 1.5's
+``pipal_tja_scan.json``. The clock gates number 325 (215 in release 1.4),
+and every one of them has its test enable on ``scan_en``.
+
+Clock latency
+~~~~~~~~~~~~~
+
+``core_clk`` reaches its 15,174 register and SRAM clock pins 252.4 to
+281.6 ps after the pin at SS (skew 29.2 ps) and 149.0 to 170.1 ps at FF
+(21.1 ps), by ``make clock-trace`` on the parasitics of run lowpower1,
+against release 1.4's 223.7 to 234.7 ps and 146.1 to 157.6 ps. The timing
+models give these clock-tree paths for a 20 ps clock slew at the pin:
+
+==========  =======  =============================  =============================
+clock       corner   release 1.5 (early to late)    release 1.4 (early to late)
+==========  =======  =============================  =============================
+core_clk    SS       201.7 to 241.6 ps              188.0 to 211.0 ps
+core_clk    FF       125.6 to 151.3 ps              128.3 to 144.7 ps
+ring_clk    SS       113.9 to 132.6 ps              111.3 to 119.4 ps
+ring_clk    FF       70.2 to 81.3 ps                74.7 to 80.2 ps
+==========  =======  =============================  =============================
+
+A chip balanced for release 1.4 would see ``core_clk`` inside the block up
+to 30.6 ps later at SS, which its ingress and egress timing at the block's
+edge does not allow for, so the chip must time its top against release
+1.5's models and balance its trees again. The views check found minimum
+periods of 800.5 ps (SS) and 449.5 ps (FF) on ``core_clk`` and 1,056.3 and
+574.3 ps on ``ring_clk``, and the egress output nearest between the corners
+is ``out_tdata[95]`` (382.9 ps at SS, 211.2 ps at FF).
+
+Hold at FF is handed over at 13.7 ps in func and shift (sign-off), and setup
+at SS has +40.6 ps of slack in func.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+On the workload over the join window (2,000 to 7,000 ns), sign-off
+estimated 61.13 mW at TT, against 64.30 mW for release 1.4: 46.66 mW in the
+SRAMs, which this release leaves as they were (20 mW from their 3 and 4 mW
+estimates, which sign-off adds to 26.66 mW from the macros' own Liberty),
+and 14.47 mW in the standard cells, against 17.65 mW. Over the whole run the
+project's power report estimates the standard cells at 13.35 mW against
+16.49 mW for release 1.4, whose own whole sign-off read 16.53 mW
+(runs/lowpower1.rst). The static drop is 1.19% on
+VDD and 0.85% on VSS.
+
 Resets
 ------
 

@@ -2,16 +2,125 @@ Pipal-TJA releases
 ==================
 
 Each release of the ``pipal_tja`` hard macro is named by its commit, and it
-is built and judged as a whole. Release 1.4 is the current one: a
-metal-only revision of release 1.3 that gives ``OPERATOR`` code 6 the meaning
-ANY, made from release 1.3's spare cells. Release 1.3 stays the compact
-derivative of release 1.1, 16% smaller, with spare cells; release 1.2 the
-1.4 GHz speed grade, release 1.1 the 1.2 GHz part in the larger outline, and
-release 1.0 stays buildable, because release 1.1 is an ECO on its routed
-database and ``make`` rebuilds that database from the frozen RTL. ``make
-signoff`` builds and judges all five. *Pipal-TJA integration* tells the chip
-how to place, clock, power and constrain the block, and *Pipal-TJA
-interface* describes its ports and registers.
+is built and judged as a whole. Release 1.5 is the current one: a new layout
+of release 1.4's function in release 1.4's die, pins and supply grid, with
+the standard cells' power over the workload's join window cut by 18%.
+Release 1.4 stays the metal-only revision of release 1.3 that gives
+``OPERATOR`` code 6 the meaning ANY; release 1.3 the compact derivative of
+release 1.1, with spare cells; release 1.2 the 1.4 GHz speed grade, release
+1.1 the 1.2 GHz part in the larger outline, and release 1.0 stays buildable,
+because release 1.1 is an ECO on its routed database and ``make`` rebuilds
+that database from the frozen RTL. ``make signoff`` builds and judges all
+six. *Pipal-TJA integration* tells the chip how to place, clock, power and
+constrain the block, and *Pipal-TJA interface* describes its ports and
+registers.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit d5a93d2. Its function, registers and ``REVISION``
+(``8'h03``) are release 1.4's, cycle for cycle at the ports, and so are its
+die (165.456 x 103.410 um), ports, pins, pin order and M8 and M9 grid; its
+LEF is release 1.4's, line for line. Everything below M8 is new.
+
+- RTL: ``eco/power.patch``, applied after release 1.4's two patches to a
+  copy under ``build/lowpower/src``, gives each inner bank's 256 filter bits
+  a clock gate on that bank's write enable. The patch may touch rtl/ alone,
+  and the build refuses any other hunk (``make lowpower-patch-check-fail``
+  shows it refusing a bench hunk). No register changes its value, so the
+  patch lists none; release 1.5's synthesis is proved equal to release 1.4's
+  RTL at every register and output (``make lowpower-equiv-1.4``).
+- Synthesis: the same script at 833.333 ps, with tools/synth_lowpower.tcl
+  converting register enables of four bits or more into clock gates (108
+  gates for 574 bits). The placement stage moves their test enables from the
+  tie cell that synthesis gives them to ``scan_en``, and the scan check fails
+  on any clock gate whose test enable is on another net.
+- Layout: flow/lowpower.tcl on the compact's settings: release 1.4's die
+  and pin table, the same 45 spare clusters and cell mix
+  (doc/spare_map_1.5.csv), no DC clock gates, an LVT tree of BUFx4 to
+  BUFx12f with a 40 ps skew bound, and leaves of up to 45 pins within 50 um
+  at a slew aim of 76 ps (SS).
+- Sign-off: ``signoff/pipal_tja_lowpower.toml``, whose locked limits fix the
+  power window and the goal ``cell_power_mw`` at most 15.0 mW and hold the
+  ports, pins, pin order, outline and M8, V7, V8 and M9 against release
+  1.4's final DEF.
+
+The power was cut in three attempts, each judged at the clock tree stage
+on the workload's activity before it was routed (doc/plan.rst, section Power
+recovery; runs/power0.rst to runs/power3.rst): the tree (17.90 to 16.07 mW
+at the tree stage), clock gates for the enable registers (to 15.17 mW) and
+the tree's leaves in release 1.4's die (to 14.72 mW). Sign-off reads
+14.47 mW on the routed layout.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run lowpower1 (whole sign-off, final DEF ``5f019a5c...``) and
+the project's scripts on it with that run's parasitics (runs/lowpower1.rst),
+beside release 1.4's from run metal2 and, for the window, run power0. The
+SRAMs have typical views only, so every figure that involves their timing or
+power is an estimate.
+
+=========================================  =====================  ==============================  ==============================
+target                                     limit                  release 1.5 (lowpower1)         release 1.4 (metal2)
+=========================================  =====================  ==============================  ==============================
+standard cells' power, join window, TT     <= 15.0 mW             14.47 mW                        17.65 mW (power0)
+power over the window, SRAMs included      none                   61.13 mW, SRAMs 46.66 mW        64.30 mW, SRAMs 46.66 mW
+standard cells over the whole run          none                   13.35 mW (project's report)     16.53 mW (sign-off),
+                                                                                                  16.49 mW (project's report)
+setup, func, SS 0.63 V 100 C, 833.333 ps   slack >= 0             +40.6 ps                        +48.9 ps
+setup, shift, SS                           slack >= 0             +543.1 ps                       +538.4 ps
+hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.7 ps                        +13.1 ps
+hold, SS                                   slack >= 0             +39.0 ps                        +36.9 ps
+frozen against release 1.4: ports, pins,   0 changes              0 changes each                  --
+pin order, outline, M8, V7, V8, M9
+LEF against release 1.4 (views check)      equal                  equal, 2,944 lines              --
+core_clk insertion, SS, late               <= 350 ps              281.6 ps                        234.7 ps
+core_clk skew, SS                          <= 80 ps               29.2 ps                         11.0 ps
+core_clk latency at FF                     none                   149.0 to 170.1 ps               146.1 to 157.6 ps
+clock slew at the registers, TT            <= 60 ps               47.1 ps                         --
+SLVT share of cells                        <= 25%                 2.1% (1,033 of 48,587)          6.1% (3,031 of 49,748)
+hold handed over at FF, func and shift     >= 10 ps               13.7 ps (sign-off)              13.1 ps, 13.1 ps
+clock gates, test enable on scan_en        every gate             325 of 325                      215 of 215
+spare cells                                under 2%, within       810 (1.67%), 95.1 um2 (1.08%),  9 of 810 used
+                                           15 um                  within 14.4 um
+static IR drop, VDD and VSS (estimate)     <= 3%                  1.19%, 0.85%                    1.19%, 0.85%
+DRC                                        no rule beyond stock   0 markers (default draw)        0 markers in 9 draws
+LVS, routing                               clean                  clean, 0 router violations      clean
+equivalence to synthesis and RTL           proved                 proved; synthesis also to       proved
+                                                                  release 1.4's RTL
+throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         1,055.9
+workload core cycles                       10,353                 10,353                          10,353
+bench coverage, lines and branches         >= 90%                 100%, 100%                      100%, 100%
+mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              29 of 30, 20 of 20
+placed cells                               about 50,000           48,587, 810 of them spares      49,748
+wire length                                none                   255,521 um                      259,209 um
+=========================================  =====================  ==============================  ==============================
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views RELEASE=1.5`` writes into ``build/views_1.5/``: GDS, the LEF
+abstract (release 1.4's, line for line), Liberty at SS and at FF, the
+routed netlist, SPEF, the SDC of both modes, the scan chain description,
+the spare map (``pipal_tja_spares.csv``) and a manifest naming release 1.5
+and the commit. ``make check-views RELEASE=1.5`` checks it and compares its
+abstract with release 1.4's, so release 1.4's views are written first. The
+pictures are doc/layout_1.5.png and doc/clock_tree_1.5.png (``make
+lowpower-picture lowpower-clock-picture``, copied by hand). The drop-in and
+clock notes are in *Pipal-TJA integration*, section Power recovery.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAMs have typical views only, as for release 1.4, and their clocks
+  and enables are release 1.4's, so their 46.66 mW is unchanged.
+- The clock latency differs from release 1.4's, so a chip that takes
+  release 1.5 balances its clock against release 1.5's models.
+- Sizing of the logic, the plan's fourth lever, was not tried.
+- The surviving mutant of the merge and the ring periods that were not
+  simulated are as in release 1.1. Hold at the chip's flat timing was not
+  measured; the block hands over at least 10 ps at FF for it.
 
 Release 1.4
 -----------
