@@ -11,39 +11,74 @@ core runs at 1.2 GHz on `core_clk` (releases 1.0, 1.1, 1.3 and 1.4) or at 1.4 GH
 (release 1.2, the speed grade), and a daisy-chained register ring on
 `ring_clk` (25 to 250 MHz, asynchronous) programs it.
 
-![Routed layout of release 1.4](doc/layout_1.4.png)
+![Routed layout of release 1.5](doc/layout_1.5.png)
 
-This is release 1.4 of the block, commit 1de3212: a metal-only revision of
-release 1.3 that gives `OPERATOR` code 6 the meaning ANY (every valid outer
-key pairs with every inner key that passes the filter; it matched nothing
-before) and reads `REVISION` `8'h03`. It is release 1.3's routed layout with
-only its wiring changed: 9 of the 810 spare gates wired in, the D pins of
-four registers moved to them, 21 nets routed again. Every cell keeps its
-master, place and orientation, the base layers, the clock tree, the pins, the
-outline and the M8 and M9 grid are release 1.3's, and the LEF is release
-1.3's line for line, so release 1.4 drops into release 1.3's place; the masks
-that change are M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6. Its whole sign-off
-(`signoff/pipal_tja_metal.toml`, run `metal2`) and its release run (run
-`metal_release`) gave SIGNOFF PASS, frozen and goals included, and the
-project's scripts pass on its layout. The 1.4 bench fails on release 1.3's
-routed netlist (on `ID`, and on code 6 when given the old revision) and
-passes on release 1.4's (runs/metal_bench.rst). `make signoff` on a fresh
-clone of 1de3212 with an empty build folder rebuilt releases 1.0 to 1.4,
-releases 1.0 to 1.3 to the same final DEFs as before (`fe81e2f6...`,
-`41ebe2f8...`, `7916503c...`, `03b7dbd7...`) and release 1.4 to that of
-`metal2` (`db1c5816...`), and gave SIGNOFF PASS for all five configurations
-with every project script passing on all five layouts (run `clean5`,
-runs/clean5.rst). Later commits on main add run records and documents only.
+This is release 1.5 of the block, commit d5a93d2: a power recovery of
+release 1.4 for the chip's next tape-out. It is a new layout of release
+1.4's function (`REVISION` `8'h03`, cycle for cycle at the ports) in release
+1.4's die, pins, pin order and M8 and M9 grid, with the standard cells'
+power over the workload's join window cut from 17.65 to 14.47 mW (goal
+15.0 mW). The inner banks' filter bits are clocked only on a bank write
+(the RTL patch `eco/power.patch`), synthesis turns register enables into
+clock gates whose test enables the placement stage moves to `scan_en`, and
+the clock tree is built for power: LVT buffers up to BUFx12f, no DC clock
+gates, and leaves of up to 45 pins at a slower edge, within the limits of
+350 ps of insertion and 80 ps of skew. Its LEF is release 1.4's line for
+line, so it drops into release 1.4's place, but its clock latency is new and
+the chip balances its clock against release 1.5's own models
+(doc/integration.rst, section Power recovery). Its whole sign-off
+(`signoff/pipal_tja_lowpower.toml`, run `lowpower1`) gave SIGNOFF PASS,
+frozen and goals included, and the project's scripts pass on its layout.
 doc/release.rst is the page for chip integration, with the commit and the
-run behind every figure, and keeps the earlier releases' pages; release 1.3
+run behind every figure, and keeps the earlier releases' pages; release 1.4
+(commit 1de3212, the metal-only revision with `OPERATOR` code 6 ANY), 1.3
 (commit 19164ff, the compact derivative of release 1.1), 1.2 (commit
 ca1170e, the 1.4 GHz speed grade), 1.1 (commit 9209db3, an ECO on 1.0's
 routed database) and 1.0 (commit bd1145d) stay as they were and are rebuilt
-and signed off by the same `make signoff`.
+and signed off by the same `make signoff`. Later commits on main add run
+records, documents and a report option of the power report only.
 
-![Release 1.4's changed wires over its routing near the used spares: new in red, removed in blue](doc/layout_1.4_touched.png)
+![Release 1.5's clock nets over its placed cells](doc/clock_tree_1.5.png)
 
-## Targets and results
+## Release 1.5 beside release 1.4
+
+Release 1.5's figures come from run `lowpower1` (runs/lowpower1.rst): the
+whole sign-off of `signoff/pipal_tja_lowpower.toml` at commit d5a93d2, and
+the project's scripts on the same layout with sign-off's parasitics.
+Release 1.4's come from run `metal2` (runs/metal2.rst), and its power over
+the join window from run `power0` (runs/power0.rst). The SRAMs have typical
+views only, so every figure that involves their timing or power is an
+estimate.
+
+| target | limit | release 1.4, metal-only | release 1.5, power recovery | status (1.5) |
+|---|---|---|---|---|
+| standard cells' power over the join window, TT (locked goal) | <= 15.0 mW | 17.65 mW | 14.47 mW | met |
+| power over the window, SRAMs included (estimate) | none | 64.30 mW, SRAMs 46.66 mW | 61.13 mW, SRAMs 46.66 mW | recorded |
+| standard cells over the whole run | none | 16.53 mW (sign-off), 16.49 mW (project's report) | 13.35 mW (project's report) | recorded |
+| core_clk setup, SS, 5% OCV, 25 ps | slack >= 0 | +48.9 ps (func), +538 ps (shift) | +40.6 ps (func), +543 ps (shift) | met |
+| hold, SS and FF | slack >= 0 | +13.1 ps (FF), +36.9 ps (SS) | +13.7 ps (FF), +39.0 ps (SS) | met |
+| core clock insertion, SS (project script) | <= 350 ps | 234.7 ps | 281.6 ps | met |
+| core clock skew, SS (project script) | <= 80 ps | 11.0 ps | 29.2 ps | met |
+| core clock latency at FF (clock trace) | none | 146.1 to 157.6 ps | 149.0 to 170.1 ps | recorded |
+| clock slew at the registers, TT (sign-off) | <= 60 ps | -- | 47.1 ps | met |
+| SLVT share of cells (project script) | <= 25% | 6.1% | 2.1% (1,033 of 48,587) | met |
+| hold handed over at FF, func and shift | >= 10 ps | 13.1 ps | 13.7 ps (sign-off) | met |
+| frozen against release 1.4 (ports, pins, pin order, outline, M8, V7, V8, M9) | 0 changes | -- | 0 changes | met |
+| LEF against release 1.4 (views check) | equal | -- | equal, 2,944 lines | met |
+| the two fixed one-cycle paths, no exception (project script) | slack >= 0 | broadcast +404.8 ps, stall +71.5 ps | broadcast +558.1 ps, stall +71.8 ps | met |
+| clock gates with their test enable on `scan_en` (project script) | every gate | 215 of 215 | 325 of 325 | met |
+| spare cells (spare map) | under 2% of count and area, within 15 um | 9 of 810 used | 810 (1.67%), 95.1 um2 (1.08%), within 14.4 um, 45 clusters | met |
+| static IR drop, VDD and VSS (estimate) | <= 3% | 1.19%, 0.85% | 1.19%, 0.85% | met |
+| DRC | no rule beyond a stock block's | 0 markers in 9 draws | 0 markers in the default draw | met |
+| LVS, routing | clean | clean | clean, 0 router violations | met |
+| equivalence | to synthesis and RTL | proved | proved; its synthesis also equal to release 1.4's RTL | met |
+| throughput, 256 x 256 block pair (locked goal) | <= 1,056 cycles | 1,055.9 | 1,055.9 | met |
+| workload length | 10,353 core cycles | 10,353 | 10,353 | met |
+| placed cells | about 50,000 | 49,748 | 48,587 | met |
+| wire length | none | 259,209 um | 255,521 um | recorded |
+
+## Earlier releases
+
 
 Release 1.4's figures come from run `metal2` (runs/metal2.rst): the whole
 sign-off of `signoff/pipal_tja_metal.toml` at commit af0170c, whose design,
@@ -96,7 +131,31 @@ every figure that involves their timing or power is an estimate.
 | mutants of the changed lines (project) | all killed | -- | -- | -- | 13 of 13 | met |
 | GDS against release 1.3 (project script) | metal and vias alone differ | -- | -- | -- | M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 differ; 198,264 cell placements, base, supply and pin layers equal | met |
 
-## What changed from release 1.3
+## What changed from release 1.4
+
+- Nothing in the function: release 1.4's two patches, then `eco/power.patch`
+  in a third copy under `build/lowpower/src`, which gives each inner bank's
+  filter bits a clock gate on the bank's write. The build refuses a power
+  patch with any hunk outside rtl/ (`make lowpower-patch-check-fail`), and
+  release 1.5's synthesis is proved equal to release 1.4's RTL at every
+  register and output (`make lowpower-equiv-1.4`).
+- Synthesis: the same script at 833.333 ps with tools/synth_lowpower.tcl,
+  which converts register enables of four bits or more into clock gates
+  (108 gates for 574 bits).
+- Layout: a new one (flow/lowpower.tcl on the compact's settings) in release
+  1.4's die, from the same pin table, with the same 45 spare clusters
+  (doc/spare_map_1.5.csv); the converted gates' test enables moved to
+  `scan_en` before placement; no DC clock gates; an LVT tree with a 40 ps
+  skew bound and leaves of up to 45 pins within 50 um at a slew aim of 76 ps.
+- Power: measured first on release 1.4 by part, unit and register group
+  (runs/power0.rst), then cut in three attempts, each judged at the clock
+  tree stage on the workload's activity (runs/power1.rst to
+  runs/power3.rst).
+- Checks: the scan check fails on a clock gate whose test enable is not on
+  `scan_en` (`make scan-gate-enable`, bad input `scan-gate-enable-fail`);
+  the power report of a stage (`make power-report-STAGE`).
+
+## What release 1.4 changed from release 1.3
 
 - Function: `OPERATOR` code 6 is ANY, and `REVISION` reads `8'h03`; codes 0
   to 5 and 7 are unchanged. The change is `eco/operator_any.patch`, applied
@@ -148,25 +207,19 @@ every figure that involves their timing or power is an estimate.
 
 ## Closed for this release
 
-Nothing of release 1.4 is open; the known limits below stay as they are.
+Nothing of release 1.5 is open; the known limits below stay as they are.
 
-- Release 1.4's whole sign-off (`metal2`) and release run (`metal_release`)
-  gave SIGNOFF PASS with nothing open, and every project script passed on
-  its layout: scan shift through all 16 chains, reset state, clock figures,
-  both fixed paths, hold hand-over in func and shift, the clock trace, the
-  floorplan check on the routed layout, the spare map, the change list and
-  the GDS comparison (runs/metal2.rst).
-- The fault is shown: the 1.4 bench fails on release 1.1's RTL and, in
-  sign-off's gate simulation, on release 1.3's routed netlist, every run on
-  `ID` and, given the old revision, the three runs with code 6 jobs on the
-  missing pairs; it passes on the 1.4 RTL and routed netlist
-  (runs/metal_bench.rst). The ANY runs found no fault beyond the decode.
-- The fix fits the spares: 9 of the 45 clusters' 810 spare cells, all in
-  two clusters, after a first try that failed sign-off and was rewired with
-  one more NOR2 (runs/metal1.rst, doc/design_review.rst row M6).
-- `make views RELEASE=1.4` writes the views with the spare map and the
-  changed-layer list, and `make check-views RELEASE=1.4` passes on them,
-  the LEF equal to release 1.3's; the broken-copy checks fail on them.
+- The locked goal: 14.47 mW of standard cells over the join window against
+  15.0 mW (release 1.4: 17.65 mW), with the workload's 10,353 core cycles and
+  1,055.9 cycles a block pair.
+- Release 1.5's whole sign-off (`lowpower1`) gave SIGNOFF PASS, frozen and
+  goals included, and the project's scripts passed on its layout in the
+  working copy: clock figures, both fixed paths, the clock trace, the clock
+  gates' test enables, the floorplan check on the routed layout and the
+  spare map (runs/lowpower1.rst).
+- `make views RELEASE=1.5` writes the views with the spare map, and `make
+  check-views RELEASE=1.5` passes on them, the LEF equal to release 1.4's.
+- Review rows P1 to P5 are closed (doc/design_review.rst).
 
 ## Known limits
 
@@ -177,7 +230,8 @@ These pass, but rest on less than a full check:
   4.7 mW at 1.4 GHz) plus their Liberty, and every IR and SRAM timing
   figure is an estimate.
 - The DRC deck checks a sample of the die (38 of 187 windows a run on the
-  compact, 46 of 228 on the larger outline). On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
+  compact, 46 of 228 on the larger outline). On release 1.5 the default
+  draw was clean; the windows it left are counted in runs/lowpower1.rst. On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
   and seeds 1 to 18 were clean and reached 163 of the 187 windows; the 24
   never drawn, all over the SRAMs, were not checked
   (runs/compact_drc_seeds.rst). On release 1.2 34 windows were never drawn
@@ -204,7 +258,8 @@ Release 1.1 leaves rtl/ and tb/ as frozen and keeps its change as the patch
 and release 1.3 from release 1.1's netlist of it. Release 1.4 adds
 `eco/operator_any.patch` after it in a second copy under `build/metal/src`,
 whose synthesis is the reference of release 1.4's equivalence; its layout is
-release 1.3's, rewired.
+release 1.3's, rewired. Release 1.5 adds `eco/power.patch`, RTL hunks alone,
+after both in a third copy under `build/lowpower/src`.
 
 ## Using the repository
 
@@ -214,7 +269,7 @@ tools named in tools/README.rst, Verilator, OpenROAD, KLayout, z3 and
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, the patched bench through the ECO configuration, its bench checks, the ring period study and its failing expectation, the patched bench at 714.285 ps through the speed grade's configuration, synthesis, placement, floorplan check, equivalence, early sign-off, the compact derivative's floorplan and placement with its floorplan check and the pin order check on two swapped pins, and release 1.4's bench through sign-off, its bench checks, the ANY study on the RTL with its failing expectation, and the change list check with its nine bad lists |
+| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, the patched bench through the ECO configuration, its bench checks, the ring period study and its failing expectation, the patched bench at 714.285 ps through the speed grade's configuration, synthesis, placement, floorplan check, equivalence, early sign-off, the compact derivative's floorplan and placement with its floorplan check and the pin order check on two swapped pins, and release 1.4's bench through sign-off, its bench checks, the ANY study on the RTL with its failing expectation, and the change list check with its nine bad lists, and release 1.5's patch hunk check with its bench hunk, its placement and floorplan check, the clock gates' test enables on its placed netlist with the failing input, and its early sign-off |
 | `make bench`, `make eco-bench` | the testbench's twelve runs on the 1.0 RTL, or the patched bench on the patched RTL, through sign-off |
 | `make synth`, `make place`, `make gds` | release 1.0's flow up to each stage |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis, the cone patch and the ECO stages to GDS |
@@ -225,8 +280,11 @@ tools named in tools/README.rst, Verilator, OpenROAD, KLayout, z3 and
 | `make metal-gds`, `make metal-synth`, `make metal-paths` | release 1.4, the metal-only ECO: the ECO stage on release 1.3's final database to GDS, the twice-patched reference synthesis, and the paths through the changed logic |
 | `make change-list-check`, `make metal-spare-map-check`, `make gds-layers` | release 1.4's change list against the committed spare maps, its spare map against both releases' DEFs, and its GDS against release 1.3's layer by layer |
 | `make metal-bench-checks`, `make any-fault-rtl`, `make any-fault-1.3`, `make any-mutants` | the 1.4 bench on the 1.4 RTL, on release 1.1's RTL, in sign-off's gate simulation of release 1.3's routed netlist, and against mutants of the changed lines |
-| `make signoff` | the five releases to GDS, their five sign-off configurations and the project's own checks on the five layouts |
-| `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's, `RELEASE=1.2` for the speed grade's, `RELEASE=1.3` for the compact's, with its spare map, `RELEASE=1.4` for the metal-only revision's, with the spare map of its used spares and the changed-layer list |
+| `make lowpower-synth`, `make lowpower-gds`, `make lowpower-equiv-1.4` | release 1.5, the power recovery: the thrice-patched copy and its synthesis with clock gating, the layout stages in build/lowpower/flow to GDS, and its synthesis against release 1.4's RTL |
+| `make power-report-STAGE` | power of a layout stage (`4_cts`, `final`, ...) on the workload's activity over the locked window, by part, unit and register group; `POWER_FLOW_DIR`, `POWER_DESIGN`, `POWER_SPEF` pick another layout |
+| `make scan-gate-enable`, `make lowpower-spare-map-check`, `make lowpower-clock-picture` | every clock gate's test enable on `scan_en`, release 1.5's spare map, and the picture of its clock tree |
+| `make signoff` | the six releases to GDS, their six sign-off configurations in three lanes side by side, and the project's own checks on the six layouts |
+| `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's, `RELEASE=1.2` for the speed grade's, `RELEASE=1.3` for the compact's, with its spare map, `RELEASE=1.4` for the metal-only revision's, with the spare map of its used spares and the changed-layer list, `RELEASE=1.5` for the power recovery's, with its spare map, after release 1.4's |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
 registers, doc/integration.rst tells the chip's top level how to use the
