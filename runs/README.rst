@@ -68,6 +68,16 @@ metal_drc_seeds     af0170c   DRC, 8 seeds      --        --      --       --   
                               (1.4)
 clean5              1de3212   make signoff,     +48.9     0       +13.1    0          0       9,031
                               five releases
+power0              ad466bc   power of 1.4,     --        --      --       --         --      9,031
+                              window
+power1              c499ff0   tree attempt,     +39.3     0       +14.4    0          --      --
+                              GDS, flow
+power2              c499ff0   gates attempt,    +47.4     0       +14.4    0          --      --
+                              GDS, power
+power3              d5a93d2   leaves attempt,   +32.8     0       +14.1    0          --      8,846
+                              GDS, flow
+lowpower1           d5a93d2   power recovery,   +40.6     0       +13.7    0          0       8,846
+                              whole sign-off
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
@@ -85,4 +95,6 @@ those of ``clean3``. Runs of
 the speed grade (``s1400_*``, ``release3``) are at 714.285 ps, the others at
 833.333 ps; the row of ``clean3`` gives release 1.2's figures, and its
 figures of releases 1.0 and 1.1 equal those of ``clean2``. The cell area excludes macros (1,966 um2), taps and
-fill.
+fill. The ``power*`` and ``lowpower*`` runs are release 1.5's, recorded in
+runs/power0.rst to runs/power3.rst and runs/lowpower1.rst; ``power0`` measured
+release 1.4's layout, and power1 to power3 give the flow's own extraction.
