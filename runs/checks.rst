@@ -67,6 +67,18 @@ ANY study on the RTL   the no-pair failure of code 6 expected      ``FAIL test=o
 netlists               fails on the old ``ID``) given release      from seed1, seed2, seed3, ones``
                        1.4's routed netlist, which passes
                        (``make any-fault-1.3-fail``)
+power patch hunks      release 1.5's power patch with a bench      ``eco source: ... is refused: a hunk changes
+(release 1.5)          hunk that drops two of the workload's       tb/tja_tb_stimulus_pkg.sv, which is not an RTL file
+                       equal cell values                           under rtl/``, and no copy made
+                       (tests/cases/power_patch_bench_hunk.patch,
+                       ``make lowpower-patch-check-fail``)
+clock gates' test      release 1.5's routed netlist with the test  ``FAIL clock gate enables 1 of 325 clock gates not on
+enables                enable of ``clockgate$_1`` tied to 0        scan_en: clockgate$_1 SE on 1'b0 (constant)``; release
+                       (``make scan-gate-enable-fail``); release   1.5's synthesis netlist: 108 of 325 gates on a tie cell
+                       1.5's synthesis netlist as it is
+power report's         --                                          not shown failing: its workload run and window items
+workload run                                                       (``FAIL workload``, ``FAIL window``) were seen failing
+                                                                   once, on a netlist that still held the tap cells
 =====================  ==========================================  ============================================================
 
 The scan-shift, reset-state, clock, path and hold demonstrations are
