@@ -182,6 +182,7 @@ release  REVISION    behaviour
 1.2      ``8'h02``   release 1.1 at 1.4 GHz
 1.3      ``8'h02``   release 1.1 in the compact outline
 1.4      ``8'h03``   release 1.3 with code 6 ANY, a metal-only change
+1.5      ``8'h03``   release 1.4's behaviour in a new layout for lower power
 =======  ==========  ============================================================
 
 The configuration registers (0x02 to 0x08) are not reset by either reset.
@@ -196,7 +197,7 @@ bits   content
 31:24  ``8'h54`` (ASCII ``T``)
 23:16  ``8'h4A`` (ASCII ``J``)
 15:8   ``GRID_ROWS``, the rows of the grid (9 in the released macro)
-7:0    ``REVISION``, ``8'h03`` in release 1.4, ``8'h02`` in releases 1.1 to 1.3, ``8'h01`` in release 1.0
+7:0    ``REVISION``, ``8'h03`` in releases 1.4 and 1.5, ``8'h02`` in releases 1.1 to 1.3, ``8'h01`` in release 1.0
 =====  ======================================================================
 
 ``STATUS`` bits:
