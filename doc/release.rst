@@ -55,7 +55,7 @@ the tree's leaves in release 1.4's die (to 14.72 mW). Sign-off reads
 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures from run lowpower1 (whole sign-off, final DEF ``5f019a5c...``) and
+Figures from run lowpower1 (whole sign-off, final DEF ``18f52de5...``) and
 the project's scripts on it with that run's parasitics (runs/lowpower1.rst),
 beside release 1.4's from run metal2 and, for the window, run power0. The
 SRAMs have typical views only, so every figure that involves their timing or

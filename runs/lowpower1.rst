@@ -2,7 +2,7 @@ Release 1.5, whole sign-off and the project's scripts (run lowpower1)
 =====================================================================
 
 The layout of attempt 3 (runs/power3.rst), built by ``make lowpower-gds``
-from the release commit d5a93d2's flow files: final DEF ``5f019a5c...``.
+from the release commit d5a93d2's flow files: final DEF ``18f52de5...``.
 The flow was built twice in the working copy, the second time after a
 change to a comment of flow/lowpower.tcl, and gave the same final DEF both
 times.

@@ -29,7 +29,7 @@ v7       aim 73.2 ps, 45 pins within 50 um                489       412      3.6
 v7's settings went into flow/lowpower.tcl, together with release 1.4's die
 (``die_outline``, see power2); the floorplan then starts at 64.67%, inside
 the compact's band of 65% +- 1. This is release 1.5's layout, commit
-d5a93d2, final DEF ``5f019a5c...``:
+d5a93d2, final DEF ``18f52de5...``:
 
 ==============================  ==================  ==================  ==================  ==================
 part, mW                        release 1.3, tree   attempt 3, tree     attempt 3, routed   release 1.4,
