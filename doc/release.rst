@@ -50,7 +50,9 @@ on the workload's activity before it was routed (doc/plan.rst, section Power
 recovery; runs/power0.rst to runs/power3.rst): the tree (17.90 to 16.07 mW
 at the tree stage), clock gates for the enable registers (to 15.17 mW) and
 the tree's leaves in release 1.4's die (to 14.72 mW). Sign-off reads
-14.47 mW on the routed layout.
+14.47 mW on the routed layout. The release run,
+``signoff run signoff/pipal_tja_lowpower.toml --release``, gave SIGNOFF
+PASS with nothing open on the same layout (run lowpower_release).
 
 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,7 +87,8 @@ clock gates, test enable on scan_en        every gate             325 of 325    
 spare cells                                under 2%, within       810 (1.67%), 95.1 um2 (1.08%),  9 of 810 used
                                            15 um                  within 14.4 um
 static IR drop, VDD and VSS (estimate)     <= 3%                  1.19%, 0.85%                    1.19%, 0.85%
-DRC                                        no rule beyond stock   0 markers (default draw)        0 markers in 9 draws
+DRC                                        no rule beyond stock   0 markers in 2 draws, 67 of     0 markers in 9 draws
+                                                                  187 windows
 LVS, routing                               clean                  clean, 0 router violations      clean
 equivalence to synthesis and RTL           proved                 proved; synthesis also to       proved
                                                                   release 1.4's RTL
@@ -118,6 +121,9 @@ Known limits
 - The clock latency differs from release 1.4's, so a chip that takes
   release 1.5 balances its clock against release 1.5's models.
 - Sizing of the logic, the plan's fourth lever, was not tried.
+- The DRC deck checks 38 of the 187 windows a draw. The default draw and
+  seed 1 were clean and reached 67 windows; the other 120 were not checked
+  on release 1.5 (runs/lowpower_release.rst).
 - The surviving mutant of the merge and the ring periods that were not
   simulated are as in release 1.1. Hold at the chip's flat timing was not
   measured; the block hands over at least 10 ps at FF for it.

@@ -69,7 +69,7 @@ estimate.
 | clock gates with their test enable on `scan_en` (project script) | every gate | 215 of 215 | 325 of 325 | met |
 | spare cells (spare map) | under 2% of count and area, within 15 um | 9 of 810 used | 810 (1.67%), 95.1 um2 (1.08%), within 14.4 um, 45 clusters | met |
 | static IR drop, VDD and VSS (estimate) | <= 3% | 1.19%, 0.85% | 1.19%, 0.85% | met |
-| DRC | no rule beyond a stock block's | 0 markers in 9 draws | 0 markers in the default draw | met |
+| DRC | no rule beyond a stock block's | 0 markers in 9 draws | 0 markers in the default draw and seed 1, 67 of 187 windows | met |
 | LVS, routing | clean | clean | clean, 0 router violations | met |
 | equivalence | to synthesis and RTL | proved | proved; its synthesis also equal to release 1.4's RTL | met |
 | throughput, 256 x 256 block pair (locked goal) | <= 1,056 cycles | 1,055.9 | 1,055.9 | met |
@@ -217,6 +217,8 @@ Nothing of release 1.5 is open; the known limits below stay as they are.
   working copy: clock figures, both fixed paths, the clock trace, the clock
   gates' test enables, the floorplan check on the routed layout and the
   spare map (runs/lowpower1.rst).
+- The release run `lowpower_release` gave SIGNOFF PASS with nothing open
+  (runs/lowpower_release.rst).
 - `make views RELEASE=1.5` writes the views with the spare map, and `make
   check-views RELEASE=1.5` passes on them, the LEF equal to release 1.4's.
 - Review rows P1 to P5 are closed (doc/design_review.rst).
@@ -231,7 +233,8 @@ These pass, but rest on less than a full check:
   figure is an estimate.
 - The DRC deck checks a sample of the die (38 of 187 windows a run on the
   compact, 46 of 228 on the larger outline). On release 1.5 the default
-  draw was clean; the windows it left are counted in runs/lowpower1.rst. On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
+  draw and seed 1 were clean and reached 67 windows; the other 120 were not
+  checked (runs/lowpower_release.rst). On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
   and seeds 1 to 18 were clean and reached 163 of the 187 windows; the 24
   never drawn, all over the SRAMs, were not checked
   (runs/compact_drc_seeds.rst). On release 1.2 34 windows were never drawn
