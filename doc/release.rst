@@ -100,6 +100,16 @@ placed cells                               about 50,000           48,587, 810 of
 wire length                                none                   255,521 um                      259,209 um
 =========================================  =====================  ==============================  ==============================
 
+``make signoff`` on a fresh clone of commit d5a93d2, with an empty build
+folder, rebuilt releases 1.0 to 1.5 and ran the six configurations and the
+project's scripts on the six layouts in 140 minutes (run clean6). Releases
+1.0 to 1.4 came out with the same final DEFs as before and release 1.5 with
+that of run lowpower1. Every script passed, and four configurations gave
+SIGNOFF PASS; in releases 1.0 and 1.2 the kernel killed one tile process of
+the routing check for memory, and that check passed when it ran again alone
+(runs/clean6.rst). ``make signoff`` now runs two lanes of three
+configurations at three jobs each (commit 0c44875).
+
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -121,6 +131,9 @@ Known limits
 - The clock latency differs from release 1.4's, so a chip that takes
   release 1.5 balances its clock against release 1.5's models.
 - Sizing of the logic, the plan's fourth lever, was not tried.
+- ``make signoff`` as committed in the release did not pass from a clean
+  checkout with other runs on the machine (memory, run clean6); its two-lane
+  form has not been run from a clean checkout.
 - The DRC deck checks 38 of the 187 windows a draw. The default draw and
   seed 1 were clean and reached 67 windows; the other 120 were not checked
   on release 1.5 (runs/lowpower_release.rst).

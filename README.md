@@ -219,6 +219,16 @@ Nothing of release 1.5 is open; the known limits below stay as they are.
   spare map (runs/lowpower1.rst).
 - The release run `lowpower_release` gave SIGNOFF PASS with nothing open
   (runs/lowpower_release.rst).
+- `make signoff` on a fresh clone of d5a93d2 with an empty build folder
+  (run `clean6`, 140 minutes) rebuilt releases 1.0 to 1.4 to the same final
+  DEFs as before (`fe81e2f6...`, `41ebe2f8...`, `7916503c...`,
+  `03b7dbd7...`, `db1c5816...`) and release 1.5 to that of `lowpower1`
+  (`18f52de5...`); four sign-offs passed and every project script passed on
+  all six layouts. Releases 1.0 and 1.2 lost their routing check's rules
+  item to the kernel's memory killer, with three lanes of sign-off runs and
+  other runs on the machine, and passed it when it ran again alone in the
+  same clone (runs/clean6.rst). `make signoff` now runs two lanes at three
+  jobs each, which has not yet been run from a clean checkout.
 - `make views RELEASE=1.5` writes the views with the spare map, and `make
   check-views RELEASE=1.5` passes on them, the LEF equal to release 1.4's.
 - Review rows P1 to P5 are closed (doc/design_review.rst).
@@ -286,7 +296,7 @@ tools named in tools/README.rst, Verilator, OpenROAD, KLayout, z3 and
 | `make lowpower-synth`, `make lowpower-gds`, `make lowpower-equiv-1.4` | release 1.5, the power recovery: the thrice-patched copy and its synthesis with clock gating, the layout stages in build/lowpower/flow to GDS, and its synthesis against release 1.4's RTL |
 | `make power-report-STAGE` | power of a layout stage (`4_cts`, `final`, ...) on the workload's activity over the locked window, by part, unit and register group; `POWER_FLOW_DIR`, `POWER_DESIGN`, `POWER_SPEF` pick another layout |
 | `make scan-gate-enable`, `make lowpower-spare-map-check`, `make lowpower-clock-picture` | every clock gate's test enable on `scan_en`, release 1.5's spare map, and the picture of its clock tree |
-| `make signoff` | the six releases to GDS, their six sign-off configurations in three lanes side by side, and the project's own checks on the six layouts |
+| `make signoff` | the six releases to GDS, their six sign-off configurations in two lanes side by side, and the project's own checks on the six layouts |
 | `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's, `RELEASE=1.2` for the speed grade's, `RELEASE=1.3` for the compact's, with its spare map, `RELEASE=1.4` for the metal-only revision's, with the spare map of its used spares and the changed-layer list, `RELEASE=1.5` for the power recovery's, with its spare map, after release 1.4's |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
