@@ -259,6 +259,11 @@ These pass, but rest on less than a full check:
 - Ring periods other than 4, 12, 16 and 40 ns were not simulated.
 - Hold at a chip's flat timing was not measured; the block hands over at
   least 10 ps at FF for it.
+- `make signoff` in its three-lane form ran out of memory in two routing
+  checks of run `clean6`; its two-lane form has not yet been run from a
+  clean checkout.
+- Sizing of the logic, the plan's fourth power lever, was not tried on
+  release 1.5; the goal was met with 0.53 mW in hand.
 
 ## RTL freeze
 
