@@ -70,3 +70,15 @@ In the same clone, ``make views RELEASE=1.4`` and then ``make views
 check-views RELEASE=1.5`` wrote release 1.5's views with a manifest naming
 commit d5a93d2 and passed, the LEF equal to release 1.4's, 2,944 lines
 (runs/views_1.5.txt).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 0c44875 (the release commit's design, flow,
+scripts and tools, with the two-lane ``make signoff`` and later records),
+with an empty HOME, ran every step of ``make test`` and passed: 28 passed,
+0 failed in 1,047 s, beside two sign-off runs in the clean clone. The six
+new steps are release 1.5's patch hunk check with its bench hunk, its
+placement, its floorplan check, the clock gates' test enables on its placed
+netlist (325 gates) and the same check on a copy with one gate's test enable
+tied low, and its early sign-off (SIGNOFF PARTIAL, 4 passed).
