@@ -16,7 +16,7 @@ nine spares) with the settings of flow/lowpower.tcl at commit c499ff0:
 - Sink clusters of up to 30 pins within 40 um, and a skew bound of 40 ps, half
   the limit, in place of 20 ps.
 
-``laypnr flow/cts.tcl`` in build/lowpower/attempt1 from release 1.3's
+The clock tree stage (flow/cts.tcl) ran in build/lowpower/attempt1 from release 1.3's
 ``3_place.odb``, then the route, hold ECO and finish stages, and the power
 report at both stages on the workload of release 1.1's copy (release 1.3's
 netlist carries ``REVISION`` ``8'h02``, which release 1.4's bench refuses):
