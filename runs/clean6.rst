@@ -16,7 +16,12 @@ tile process the kernel killed for memory (``openroad exited with -9``;
 the kernel's log shows two ``Out of memory: Killed process ... openroad.bin``
 lines of about 7.5 GB each). Every other item of those two runs passed.
 Their routing check ran again alone in the same clone and passed
-(``--only routing``, 628 and 560 s). Every project script passed on all six
+(``--only routing``, 628 and 560 s). Whole runs of both configurations then
+started again in the same clone at three jobs each
+(``build/signoff/pipal_tja_whole2``, ``pipal_tja_1400_whole2``). When this
+record was written they had not ended: release 1.0's had passed 25 checks
+(routing, DRC and gate simulation among them) and release 1.2's 20 (routing
+among them), and neither had failed one. Every project script passed on all six
 layouts, 0 lines starting with FAIL (clean6_report.txt beside this record):
 
 ::
