@@ -59,8 +59,9 @@ Targets and measured figures
 
 Figures from run lowpower1 (whole sign-off, final DEF ``18f52de5...``) and
 the project's scripts on it with that run's parasitics (runs/lowpower1.rst),
-beside release 1.4's from run metal2 and, for the window, run power0. The
-SRAMs have typical views only, so every figure that involves their timing or
+beside release 1.4's from run metal2 and, for the window, run power0; the
+DRC row counts the default draw of lowpower1 and the draws of seeds 1 to 10
+(runs/lowpower_release.rst). The SRAMs have typical views only, so every figure that involves their timing or
 power is an estimate.
 
 =========================================  =====================  ==============================  ==============================
@@ -87,7 +88,7 @@ clock gates, test enable on scan_en        every gate             325 of 325    
 spare cells                                under 2%, within       810 (1.67%), 95.1 um2 (1.08%),  9 of 810 used
                                            15 um                  within 14.4 um
 static IR drop, VDD and VSS (estimate)     <= 3%                  1.19%, 0.85%                    1.19%, 0.85%
-DRC                                        no rule beyond stock   0 markers in 2 draws, 67 of     0 markers in 9 draws
+DRC                                        no rule beyond stock   0 markers in 11 draws, 153 of   0 markers in 9 draws
                                                                   187 windows
 LVS, routing                               clean                  clean, 0 router violations      clean
 equivalence to synthesis and RTL           proved                 proved; synthesis also to       proved
@@ -108,7 +109,13 @@ that of run lowpower1. Every script passed, and four configurations gave
 SIGNOFF PASS; in releases 1.0 and 1.2 the kernel killed one tile process of
 the routing check for memory, and that check passed when it ran again alone
 (runs/clean6.rst). ``make signoff`` now runs two lanes of three
-configurations at three jobs each (commit 0c44875).
+configurations at three jobs each (commit 0c44875). Run as ``make -j2
+signoff`` on a fresh clone of 6bb2e4d (release 1.5's design, flow and
+scripts), with an empty build folder and the locked limits beside it, it
+ended with exit 0 in 204 minutes (run clean7): all six configurations gave
+SIGNOFF PASS with the lock check, releases 1.0 to 1.4 came out with the
+same final DEFs and release 1.5 with lowpower1's, and every project script
+passed on the six layouts (runs/clean7.rst).
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -133,10 +140,11 @@ Known limits
 - Sizing of the logic, the plan's fourth lever, was not tried.
 - ``make signoff`` as committed in the release did not pass from a clean
   checkout with other runs on the machine (memory, run clean6); its two-lane
-  form has not been run from a clean checkout.
+  form of commit 0c44875 passed (run clean7).
 - The DRC deck checks 38 of the 187 windows a draw. The default draw and
-  seed 1 were clean and reached 67 windows; the other 120 were not checked
-  on release 1.5 (runs/lowpower_release.rst).
+  seeds 1 to 10 were clean and reached 153 windows; the other 34, 27 of
+  them in the three columns that hold the SRAMs, were not checked on
+  release 1.5 (runs/lowpower_release.rst).
 - The surviving mutant of the merge and the ring periods that were not
   simulated are as in release 1.1. Hold at the chip's flat timing was not
   measured; the block hands over at least 10 ps at FF for it.

@@ -79,9 +79,13 @@ power3              d5a93d2   leaves attempt,   +32.8     0       +14.1    0    
 lowpower1           d5a93d2   power recovery,   +40.6     0       +13.7    0          0       8,846
                               whole sign-off
 lowpower_release    d5a93d2   release run       +40.6     0       +13.7    0          0       8,846
-                              (1.5), DRC seed 1
+                              (1.5)
+lowpower_drc_seeds  6bb2e4d   DRC, 10 seeds     --        --      --       --         0       --
+                              (1.5)
 clean6              d5a93d2   make signoff,     +40.6     0       +13.7    0          0       8,846
                               six releases
+clean7              6bb2e4d   make signoff,     +40.6     0       +13.7    0          0       8,846
+                              two lanes
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
@@ -100,6 +104,6 @@ the speed grade (``s1400_*``, ``release3``) are at 714.285 ps, the others at
 833.333 ps; the row of ``clean3`` gives release 1.2's figures, and its
 figures of releases 1.0 and 1.1 equal those of ``clean2``. The cell area excludes macros (1,966 um2), taps and
 fill. The ``power*`` and ``lowpower*`` runs are release 1.5's, recorded in
-runs/power0.rst to runs/power3.rst, runs/lowpower1.rst, runs/lowpower_release.rst
-and runs/clean6.rst; ``power0`` measured
+runs/power0.rst to runs/power3.rst, runs/lowpower1.rst, runs/lowpower_release.rst,
+runs/clean6.rst and runs/clean7.rst; ``power0`` measured
 release 1.4's layout, and power1 to power3 give the flow's own extraction.

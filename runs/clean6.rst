@@ -21,7 +21,10 @@ started again in the same clone at three jobs each
 (``build/signoff/pipal_tja_whole2``, ``pipal_tja_1400_whole2``). When this
 record was written they had not ended: release 1.0's had passed 25 checks
 (routing, DRC and gate simulation among them) and release 1.2's 20 (routing
-among them), and neither had failed one. Every project script passed on all six
+among them), and neither had failed one. Both stopped there, with the end
+of the working session, before their last checks and with no SIGNOFF line;
+their logs end at 25 and 20 passed, 0 failed. Release 1.0's and 1.2's whole
+runs from a clean checkout are in run clean7 instead. Every project script passed on all six
 layouts, 0 lines starting with FAIL (clean6_report.txt beside this record):
 
 ::

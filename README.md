@@ -35,8 +35,10 @@ run behind every figure, and keeps the earlier releases' pages; release 1.4
 (commit 19164ff, the compact derivative of release 1.1), 1.2 (commit
 ca1170e, the 1.4 GHz speed grade), 1.1 (commit 9209db3, an ECO on 1.0's
 routed database) and 1.0 (commit bd1145d) stay as they were and are rebuilt
-and signed off by the same `make signoff`. Later commits on main add run
-records, documents and a report option of the power report only.
+and signed off by the same `make signoff`. Later commits on main add the
+two-lane `make signoff`, run records, documents and a tag option of the
+power report only; run `clean7` rebuilt and signed off all six releases
+from a fresh clone of main at 6bb2e4d.
 
 ![Release 1.5's clock nets over its placed cells](doc/clock_tree_1.5.png)
 
@@ -69,7 +71,7 @@ estimate.
 | clock gates with their test enable on `scan_en` (project script) | every gate | 215 of 215 | 325 of 325 | met |
 | spare cells (spare map) | under 2% of count and area, within 15 um | 9 of 810 used | 810 (1.67%), 95.1 um2 (1.08%), within 14.4 um, 45 clusters | met |
 | static IR drop, VDD and VSS (estimate) | <= 3% | 1.19%, 0.85% | 1.19%, 0.85% | met |
-| DRC | no rule beyond a stock block's | 0 markers in 9 draws | 0 markers in the default draw and seed 1, 67 of 187 windows | met |
+| DRC | no rule beyond a stock block's | 0 markers in 9 draws | 0 markers in the default draw and seeds 1 to 10, 153 of 187 windows | met |
 | LVS, routing | clean | clean | clean, 0 router violations | met |
 | equivalence | to synthesis and RTL | proved | proved; its synthesis also equal to release 1.4's RTL | met |
 | throughput, 256 x 256 block pair (locked goal) | <= 1,056 cycles | 1,055.9 | 1,055.9 | met |
@@ -227,8 +229,13 @@ Nothing of release 1.5 is open; the known limits below stay as they are.
   all six layouts. Releases 1.0 and 1.2 lost their routing check's rules
   item to the kernel's memory killer, with three lanes of sign-off runs and
   other runs on the machine, and passed it when it ran again alone in the
-  same clone (runs/clean6.rst). `make signoff` now runs two lanes at three
-  jobs each, which has not yet been run from a clean checkout.
+  same clone (runs/clean6.rst).
+- `make -j2 signoff` in its two-lane form, on a fresh clone of 6bb2e4d
+  (release 1.5's design, flow and scripts) with an empty build folder and
+  the locked limits beside it (run `clean7`, 204 minutes), rebuilt all six
+  releases to the same final DEFs, gave SIGNOFF PASS in all six
+  configurations with the lock check, and every project script passed on
+  the six layouts (runs/clean7.rst).
 - `make views RELEASE=1.5` writes the views with the spare map, and `make
   check-views RELEASE=1.5` passes on them, the LEF equal to release 1.4's.
 - Review rows P1 to P5 are closed (doc/design_review.rst).
@@ -243,8 +250,8 @@ These pass, but rest on less than a full check:
   figure is an estimate.
 - The DRC deck checks a sample of the die (38 of 187 windows a run on the
   compact, 46 of 228 on the larger outline). On release 1.5 the default
-  draw and seed 1 were clean and reached 67 windows; the other 120 were not
-  checked (runs/lowpower_release.rst). On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
+  draw and seeds 1 to 10 were clean and reached 153 windows; the other 34,
+  27 of them over the SRAMs, were not checked (runs/lowpower_release.rst). On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
   and seeds 1 to 18 were clean and reached 163 of the 187 windows; the 24
   never drawn, all over the SRAMs, were not checked
   (runs/compact_drc_seeds.rst). On release 1.2 34 windows were never drawn
@@ -259,9 +266,6 @@ These pass, but rest on less than a full check:
 - Ring periods other than 4, 12, 16 and 40 ns were not simulated.
 - Hold at a chip's flat timing was not measured; the block hands over at
   least 10 ps at FF for it.
-- `make signoff` in its three-lane form ran out of memory in two routing
-  checks of run `clean6`; its two-lane form has not yet been run from a
-  clean checkout.
 - Sizing of the logic, the plan's fourth power lever, was not tried on
   release 1.5; the goal was met with 0.53 mW in hand.
 
