@@ -75,3 +75,10 @@ all six releases from a clean checkout, within the 3.5 hours that release
 1.5 allows, where the three-lane form of run clean6 lost two routing checks
 to memory. The machine had no other sign-off run beside it, only the DRC
 draws.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 10d1fd2 (this record's first commit), with
+an empty HOME and nothing else on the machine, ran every step of ``make
+test`` and passed: 28 passed, 0 failed in 809 s.
