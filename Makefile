@@ -25,12 +25,13 @@ include tools/metal_checks.mk
 include tools/lowpower.mk
 
 .PHONY: all bench eco-bench s1400-bench mutants early lowpower-early test signoff signoff-scripts signoff-scripts-1.0 \
-  signoff-scripts-1.1 signoff-scripts-1.2 signoff-scripts-1.3 signoff-scripts-1.4 signoff-scripts-1.5
+  signoff-scripts-1.1 signoff-scripts-1.2 signoff-scripts-1.3 signoff-scripts-1.4 signoff-scripts-1.6
 
 # Release 1.0 from the frozen RTL, release 1.1 as an ECO on its routed database, release 1.2,
 # the 1.4 GHz speed grade of release 1.1 in its outline, and release 1.3, the compact derivative
-# of release 1.1, release 1.4, the metal-only ECO on release 1.3, and release 1.5, the power
-# recovery of release 1.4
+# of release 1.1, release 1.4, the metal-only ECO on release 1.3, and release 1.6, the power
+# recovery of release 1.4 with the counter repair. Release 1.5, the power recovery without the
+# repair, is built from commit f156562.
 all: gds eco-gds s1400-gds compact-gds metal-gds lowpower-gds
 
 # Testbench on the RTL, through the sign-off command
@@ -85,7 +86,7 @@ SIGNOFF_SCRIPTS := scan-shift reset-state clock-figures fixed-paths hold-endpoin
 
 signoff-scripts:
 	@status=0; \
-	for release in 1.0 1.1 1.2 1.3 1.4 1.5; do \
+	for release in 1.0 1.1 1.2 1.3 1.4 1.6; do \
 	  $(MAKE) --no-print-directory signoff-scripts-$$release || status=1; \
 	done; \
 	exit $$status
@@ -151,21 +152,22 @@ signoff-scripts-1.4: metal-gds
 	done; \
 	exit $$status
 
-# Release 1.5's checks: the same scripts on its layout and sign-off parasitics, the clock gates'
-# test enables in its routed netlist, the floorplan check on the routed layout and the spare map.
-signoff-scripts-1.5: lowpower-gds
+# Release 1.6's checks: the same scripts on its layout and sign-off parasitics, the clock gates'
+# test enables in its routed netlist, the floorplan check on the routed layout, the spare map and
+# its synthesis against release 1.4's RTL with the counter repair.
+signoff-scripts-1.6: lowpower-gds
 	@status=0; \
 	for target in $(SIGNOFF_SCRIPTS) scan-gate-enable; do \
 	  $(MAKE) --no-print-directory $$target CHECK_SPEF=build/signoff/pipal_tja_lowpower/parasitics \
 	    CHECK_NETLIST=$(LOWPOWER_FLOW_DIR)/final.v SCAN_REPORT=$(LOWPOWER_FLOW_DIR)/reports/scan_chains.txt \
 	    CHECK_DB=$(LOWPOWER_FLOW_DIR)/final.odb CHECKS_DIR=$(LOWPOWER_FLOW_DIR)/checks CHECK_DESIGN=$(LOWPOWER_SRC)/design.json \
-	    || { echo "release 1.5 $$target: FAILED"; status=1; }; \
+	    || { echo "release 1.6 $$target: FAILED"; status=1; }; \
 	done; \
 	for target in lowpower-check-floorplan-routed lowpower-spare-map-check lowpower-equiv-1.4; do \
-	  $(MAKE) --no-print-directory $$target || { echo "release 1.5 $$target: FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$target || { echo "release 1.6 $$target: FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
-# Release 1.5's constraints and taps on its placed design
+# Release 1.6's constraints and taps on its placed design
 lowpower-early: lowpower-place
 	signoff run $(LOWPOWER_CONFIG) -j $(SIGNOFF_JOBS) --early $(LOWPOWER_FLOW_DIR)/3_place.def --out build/signoff/lowpower_early

@@ -43,6 +43,8 @@ step compact_placement make compact-place
 step compact_floorplan_check make compact-check-floorplan
 step compact_pin_order_fail make compact-check-floorplan-fail
 step lowpower_patch_check_fail make lowpower-patch-check-fail
+step lowpower_bench make lowpower-bench
+step lowpower_copy_reset_1.5 make lowpower-copy-reset-1.5
 step lowpower_placement make lowpower-place
 step lowpower_floorplan_check make lowpower-check-floorplan
 step lowpower_gate_enables make scan-gate-enable CHECK_NETLIST=build/lowpower/flow/3_place.v CHECKS_DIR=build/lowpower/flow/checks

@@ -62,10 +62,8 @@ scheme = "qualified"
 from = ["u_ring.config_op", "u_ring.config_signed", "u_ring.config_filter_lo", "u_ring.config_filter_hi", "u_ring.config_outer_base", "u_ring.config_inner_base", "u_ring.config_outer_len", "u_ring.config_inner_len"]
 reason = "the ring holds the configuration and refuses writes while its start request is high; the core captures it with an enable that follows from the synchronised request"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.pair_count", "u_cdc.cycle_count", "u_cdc.stall_count"]
-reason = "the counters hold still from the job end until the ring has copied them; the ring's copy enable follows from the synchronised snapshot toggle"
+# The job counters' crossing differs between releases 1.0 to 1.5 and release 1.6, so each
+# configuration takes it from signoff/pipal_tja.counters_1.0.toml or states its own.
 
 # Reset pins
 [[crossing]]

@@ -1,5 +1,6 @@
 # Pipal-TJA sign-off configuration; the limits come from the locked file
-include = ["signoff/pipal_tja.limits.toml", "signoff/pipal_tja.common.toml"]
+include = ["signoff/pipal_tja.limits.toml", "signoff/pipal_tja.common.toml",
+           "signoff/pipal_tja.counters_1.0.toml"]
 design = "design.json"
 
 # Modes

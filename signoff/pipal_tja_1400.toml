@@ -2,7 +2,8 @@
 # release 1.1's outline, pins and top supply grid. The limits are the speed grade's locked
 # ones, whose [frozen] table holds that outline against release 1.1's final DEF; the rest is
 # shared with releases 1.0 and 1.1.
-include = ["signoff/pipal_tja_1400.limits.toml", "signoff/pipal_tja.common.toml"]
+include = ["signoff/pipal_tja_1400.limits.toml", "signoff/pipal_tja.common.toml",
+           "signoff/pipal_tja.counters_1.0.toml"]
 
 # Release 1.1's RTL, bench and model, with the core clock and every bench run at 714.285 ps
 design = "build/s1400/design.json"

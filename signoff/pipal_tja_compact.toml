@@ -3,7 +3,8 @@
 # order and spare cells. The limits are the derivative's locked ones, whose [frozen] table holds
 # the ports and pin order against release 1.1's final DEF; the rest is shared with releases 1.0
 # to 1.2.
-include = ["signoff/pipal_tja_compact.limits.toml", "signoff/pipal_tja.common.toml"]
+include = ["signoff/pipal_tja_compact.limits.toml", "signoff/pipal_tja.common.toml",
+           "signoff/pipal_tja.counters_1.0.toml"]
 
 # Release 1.1's RTL, bench and model
 design = "build/eco/src/design.json"

@@ -1,6 +1,7 @@
 # Pipal-TJA release 1.1: the ring period and revision ECO on the routed release 1.0 database.
 # The limits are the locked ones, the rest is shared with release 1.0.
-include = ["signoff/pipal_tja.limits.toml", "signoff/pipal_tja.common.toml"]
+include = ["signoff/pipal_tja.limits.toml", "signoff/pipal_tja.common.toml",
+           "signoff/pipal_tja.counters_1.0.toml"]
 design = "build/eco/src/design.json"
 
 # Modes

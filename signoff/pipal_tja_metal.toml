@@ -2,7 +2,8 @@
 # the meaning ANY and the ID revision 8'h03, made from the spare cells. The locked limits hold the
 # frozen base layers, pins and clock tree against release 1.3's final DEF; the rest is shared with
 # the earlier releases.
-include = ["signoff/pipal_tja_metal.limits.toml", "signoff/pipal_tja.common.toml"]
+include = ["signoff/pipal_tja_metal.limits.toml", "signoff/pipal_tja.common.toml",
+           "signoff/pipal_tja.counters_1.0.toml"]
 
 # The twice-patched RTL, bench and model
 design = "build/metal/src/design.json"
