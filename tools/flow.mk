@@ -147,24 +147,24 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/layout.inputs
 # 1.3 is the compact derivative in build/compact/flow, written to build/views_1.3 with its spare
 # map, and release 1.4 is the metal-only ECO in build/metal/flow, written to build/views_1.4 with
 # the spare map of its used spares, the changed-layer list and release 1.3's scan report (the ECO
-# keeps every scan chain); metal_checks.mk writes those two. Release 1.5 is the power recovery in
-# build/lowpower/flow, written to build/views_1.5 with its spare map, and its abstract must equal
-# release 1.4's. The abstract and each corner's timing model come from sessions of their own, and the
+# keeps every scan chain); metal_checks.mk writes those two. Release 1.6 is the power recovery with the
+# counter repair in build/lowpower/flow, written to build/views_1.6 with its spare map, and its
+# abstract must equal release 1.4's. The abstract and each corner's timing model come from sessions of their own, and the
 # netlist, parasitics, GDS and constraints are copied beside them, each only when its content
 # changed.
 RELEASE ?= 1.1
-ifeq ($(filter 1.0 1.1 1.2 1.3 1.4 1.5,$(RELEASE)),)
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not '$(RELEASE)')
+ifeq ($(filter 1.0 1.1 1.2 1.3 1.4 1.6,$(RELEASE)),)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.6, not '$(RELEASE)')
 endif
 VIEWS_FLOW_DIR ?= $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR),$(if $(filter 1.2,$(RELEASE)),build/s1400/flow,$(if \
                   $(filter 1.3,$(RELEASE)),build/compact/flow,$(if $(filter 1.4,$(RELEASE)),build/metal/flow,$(if \
-                  $(filter 1.5,$(RELEASE)),build/lowpower/flow,build/eco/flow)))))
+                  $(filter 1.6,$(RELEASE)),build/lowpower/flow,build/eco/flow)))))
 VIEWS_DIR ?= $(if $(filter 1.1,$(RELEASE)),build/views,build/views_$(RELEASE))
 VIEWS_FUNC_SDC := $(if $(filter 1.2,$(RELEASE)),constraints/func_1400.sdc,$(FLOW_SDC))
 VIEWS_SHIFT_SDC := $(if $(filter 1.2,$(RELEASE)),constraints/shift_1400.sdc,constraints/shift.sdc)
 VIEWS_THREADS ?= 2
 VIEWS_FILES := pipal_tja.lef pipal_tja_ss.lib pipal_tja_ff.lib pipal_tja.v pipal_tja.spef pipal_tja.gds \
-               pipal_tja_func.sdc pipal_tja_shift.sdc pipal_tja_scan.json $(if $(filter 1.3 1.4 1.5,$(RELEASE)),pipal_tja_spares.csv) \
+               pipal_tja_func.sdc pipal_tja_shift.sdc pipal_tja_scan.json $(if $(filter 1.3 1.4 1.6,$(RELEASE)),pipal_tja_spares.csv) \
                $(if $(filter 1.4,$(RELEASE)),pipal_tja_changed_layers.txt)
 VIEWS_SCAN_REPORT ?= $(if $(filter 1.4,$(RELEASE)),build/compact/flow,$(VIEWS_FLOW_DIR))/reports/scan_chains.txt
 VIEWS_ENV = FLOW_DIR=$(VIEWS_FLOW_DIR) SDC_FILE=$(VIEWS_FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR)
@@ -227,7 +227,7 @@ $(VIEWS_DIR)/run/spares.inputs: $(VIEWS_FLOW_DIR)/final.def FORCE
 	$(call flow_stamp,$< scripts/spare_map.py,$(shell python3 --version))
 
 $(VIEWS_DIR)/pipal_tja_spares.csv: $(VIEWS_DIR)/run/spares.inputs
-	python3 scripts/spare_map.py --def $(VIEWS_FLOW_DIR)/final.def $(if $(filter 1.5,$(RELEASE)),--layout "power recovery (release 1.5)") --out $@ || { rm -f $@; exit 1; }
+	python3 scripts/spare_map.py --def $(VIEWS_FLOW_DIR)/final.def $(if $(filter 1.6,$(RELEASE)),--layout "power recovery with the counter repair (release 1.6)") --out $@ || { rm -f $@; exit 1; }
 endif
 
 # Manifest
@@ -239,7 +239,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) FORCE
 VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --release $(RELEASE) \
               --def $(VIEWS_FLOW_DIR)/final.def --scan-report $(VIEWS_SCAN_REPORT) \
               $(if $(filter 1.4,$(RELEASE)),--same-lef build/views_1.3/pipal_tja.lef) \
-              $(if $(filter 1.5,$(RELEASE)),--same-lef build/views_1.4/pipal_tja.lef)
+              $(if $(filter 1.6,$(RELEASE)),--same-lef build/views_1.4/pipal_tja.lef)
 
 check-views: views
 	$(VIEWS_CHECK) --out $(VIEWS_DIR)/run/check

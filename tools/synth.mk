@@ -9,8 +9,8 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/func.sdc
-# Settings of a derivative that the script reads last before synthesis (release 1.5's power
-# settings); empty for releases 1.0 to 1.4
+# Settings of a derivative that the script reads last before synthesis (the power settings of
+# releases 1.5 and 1.6); empty for releases 1.0 to 1.4
 SYNTH_SETTINGS ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/pipal_tja.v
 
