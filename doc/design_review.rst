@@ -67,7 +67,9 @@ Findings of the first review
      - serious
      - A clock-gated valid register holds ``out_tvalid`` through a core reset
        and the beat transfers during reset.
-     - The domain's reset is ORed into every clock-gate enable.
+     - The domain's reset is ORed into every clock-gate enable. The job
+       counters, which take no reset from release 1.6 on, are the one
+       exception (D9).
      - ``test=core_reset``; the four-state simulation after reset
      - passes (RTL and routed netlist, after fix D4 below)
    * - R7
@@ -321,6 +323,21 @@ fault together with its 12 ns rule.
        the 1.1 bench fails on the 1.0 RTL as listed and passes on the 1.1
        RTL at every placement at 16 ns
      - fixed in release 1.1
+   * - D9
+     - serious
+     - A core reset that starts within about two ring periods after a job
+       end's snapshot toggle reaches the ring clears the core's counters
+       before the ring sees the reset flag, and the ring copies the cleared
+       values: ``PAIR_COUNT``, ``CYCLE_COUNT`` and ``STALL_COUNT`` read 0
+       after the reset, at every ring period, in releases 1.0 to 1.5.
+     - Only a start clears the counters; the core reset is out of their
+       clear and of their clock-gate enables, so what the ring copies is a
+       finished job's figures (release 1.6, ``REVISION`` ``8'h04``).
+     - ``test=copy_reset``, chained after ``core_reset`` at 4, 16 and 40 ns
+       in release 1.6's bench; ``make lowpower-copy-reset-1.5``, in which
+       the same runs fail on release 1.5's RTL, at resets 5, 29 and 67 core
+       cycles after the last beat
+     - fixed in release 1.6
 
 Closure of the signed-off layout
 --------------------------------
@@ -762,8 +779,9 @@ with the power patch and the leaf settings of attempt 3
      - Release 1.5 drops into release 1.4's place, and the chip balances
        its clock against release 1.5's own timing models; the integration
        notes give the latency at SS and FF beside release 1.4's.
-     - the clock trace of release 1.5 and its views (``make views
-       RELEASE=1.5``); *Integration*, section Power recovery
+     - the clock trace of release 1.5 and its views, and those of release
+       1.6's new layout (``make views RELEASE=1.6``); *Integration*,
+       section Power recovery
      - closed
    * - P5
      - low

@@ -68,7 +68,7 @@ stays low after the last block of a job until the next job starts, so no beat
 of a later job is taken early.
 
 ``STREAM_ERROR`` is set, and the job still ends, when a lane's four keep bits
-differ, when a block has more than 256 keys (the rest are dropped) or when
+differ (such a lane is taken as empty), when a block has more than 256 keys (the rest are dropped) or when
 ``in_tuser`` differs from the block type that the order gives. A block with
 fewer keys than the configured lengths imply is taken as that short block.
 
@@ -129,13 +129,18 @@ frame as received                      frame as sent on
 A frame whose last byte comes before byte 5, or that has a sixth byte without
 ``ring_in_last``, is malformed. The node discards it and everything up to the
 next byte with ``ring_in_first``. A byte with ``ring_in_first`` always starts
-a new frame, and a partial frame before it is discarded. Discarded bytes are
-not sent on.
+a new frame, and a partial frame before it is discarded. A byte without
+``ring_in_first`` that does not continue a frame is discarded, with every byte
+up to the next byte with ``ring_in_first``. Discarded bytes are not sent on.
 
 Frames leave a node in the order they arrived. The node holds one frame:
 ``ring_in_ready`` is low from the frame's last byte until its own copy of the
-frame has left, and a byte is sent no earlier than the cycle after the frame
-was complete.
+frame has left, and it is high again from the edge that transfers the last
+byte of that copy. A byte is sent no earlier than the cycle after the frame
+was complete. A frame for this node is executed, and a read samples its
+register, at the second ``ring_clk`` edge after the edge that takes the
+frame's last byte. The latency table in section Latency across the clocks
+counts from this execution.
 
 Registers
 ---------
@@ -156,12 +161,17 @@ address  name             access  content
 0x08     ``INNER_LEN``    RW      keys in the inner relation
 0x09     ``PAIR_COUNT``   R       pairs sent by the last finished job
 0x0A     ``CYCLE_COUNT``  R       ``core_clk`` cycles from start to last beat
-                                  of the last finished job
+                                  of the last finished job, see below
 0x0B     ``STALL_COUNT``  R       cycles of the last finished job in which the
-                                  global stall was asserted
+                                  global stall was asserted, see below
 0x0C     ``ID``           R       ``{8'h54, 8'h4A, GRID_ROWS[7:0], REVISION}``,
                                   fields below
 =======  ===============  ======  ==============================================
+
+``CYCLE_COUNT`` and ``STALL_COUNT`` count the ``core_clk`` edges after the
+edge at which the job starts, up to and including the edge that transfers the
+``out_tlast`` beat; ``STALL_COUNT`` counts those at which the global stall was
+asserted.
 
 ``OP`` codes: 0 EQ, 1 NE, 2 LT, 3 LE, 4 GT, 5 GE; the predicate is
 ``outer OP inner``. Code 6 is ANY from release 1.4 on: every valid outer key
@@ -183,7 +193,15 @@ release  REVISION    behaviour
 1.3      ``8'h02``   release 1.1 in the compact outline
 1.4      ``8'h03``   release 1.3 with code 6 ANY, a metal-only change
 1.5      ``8'h03``   release 1.4's behaviour in a new layout for lower power
+1.6      ``8'h04``   release 1.5 with the counter copies kept across a core
+                     reset that closely follows a job end
 =======  ==========  ============================================================
+
+In releases 1.0 to 1.5 a core reset clears the core's counters, and one that
+starts within about two ``ring_clk`` periods after a job end's snapshot toggle
+reaches the ring can leave ``PAIR_COUNT``, ``CYCLE_COUNT`` and ``STALL_COUNT``
+at 0, or at a mix of old and cleared bits if the reset meets the ring's copy,
+at every ring period. Release 1.6 keeps them (section Resets).
 
 The configuration registers (0x02 to 0x08) are not reset by either reset.
 They hold no defined value at power-up, so the host writes all of them before
@@ -197,7 +215,7 @@ bits   content
 31:24  ``8'h54`` (ASCII ``T``)
 23:16  ``8'h4A`` (ASCII ``J``)
 15:8   ``GRID_ROWS``, the rows of the grid (9 in the released macro)
-7:0    ``REVISION``, ``8'h03`` in releases 1.4 and 1.5, ``8'h02`` in releases 1.1 to 1.3, ``8'h01`` in release 1.0
+7:0    ``REVISION``, ``8'h04`` in release 1.6, ``8'h03`` in releases 1.4 and 1.5, ``8'h02`` in releases 1.1 to 1.3, ``8'h01`` in release 1.0
 =====  ======================================================================
 
 ``STATUS`` bits:
@@ -209,8 +227,10 @@ bit  name                 meaning
 1    ``DONE``             the last job ended; cleared when the next starts
 2    ``START_PENDING``    a start request is in its handshake
 3    ``CORE_IN_RESET``    the core domain is in reset
-4    ``CORE_RESET_SEEN``  the core was reset since the last ``START`` write
-5    ``STREAM_ERROR``     the current or last job saw a malformed stream
+4    ``CORE_RESET_SEEN``  the core was reset since the last accepted ``START``
+                          write
+5    ``STREAM_ERROR``     the current or last job saw a malformed stream;
+                          cleared when the next starts
 ===  ===================  ======================================================
 
 ``BUSY``, ``DONE``, ``STREAM_ERROR`` and ``CORE_IN_RESET`` cross from the core
@@ -329,9 +349,20 @@ the toggle may arrive up to one core period (833 ps, the budget of a crossing)
 after the flag. With about 50 ps for the apertures of the two capture flops,
 the flag must outlast two ring periods by 0.9 ns, which holds up to a period
 of (108.3 - 0.9) / 2 = 53.7 ns. The 40 ns rule keeps 13.7 ns of margin.
-Beyond the limit a short core reset can leave ``PAIR_COUNT`` and the other
-counter copies at 0. ``CORE_RESET_SEEN`` needs less, since the flag only has to
+Beyond the limit the ring can copy the counters on the toggle that a short
+core reset clears. They then hold the last finished job's figures, or, after
+a reset in the middle of a job, that job's counts up to the reset.
+``CORE_RESET_SEEN`` needs less, since the flag only has to
 span one ``ring_clk`` edge, which holds up to a period of about 108 ns.
+
+A core reset does not change the core's counters; only a start clears them.
+When a job's ``out_tlast`` beat is transferred shortly before a core reset,
+the ring either copies that job's figures, if it caught the job end's snapshot
+toggle before it saw the flag, or takes the toggle without a copy and keeps
+the figures it held. No start clears the counters before that copy: the core
+arms only once its flag has fallen, at least 108.3 ns after the reset, and the
+ring copies two ring periods after the edge at which it last sampled the flag
+low. This holds at every ring period from 4 to 40 ns.
 
 Release 1.0 stretched the flag by 31 core cycles (a 5-bit ``reset_hold``), so
 its flag lasted at least 34 core cycles (28.3 ns). The same reasoning gave a
@@ -348,16 +379,24 @@ item                         outcome
                              that edge is discarded
 ``out_tvalid``               low from the same edge; a beat not yet transferred is lost,
                              and the aborted job sends no ``out_tlast``
-running job                  aborted; its keys and pairs are lost, the core counters clear
+running job                  aborted; its keys and pairs are lost; the core counters stop
+                             and keep their counts, which are never copied, until the
+                             next start clears them
 DMA                          must be reset with the core and must not send the rest of the
                              aborted job
 ring                         keeps running; ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1,
-                             ``BUSY`` and ``DONE`` read 0, counter copies keep their values;
+                             ``BUSY`` and ``DONE`` read 0; counter copies keep their values,
+                             or take the figures of the job whose ``out_tlast`` beat was
+                             transferred before the reset took hold, and hold either once
+                             ``CORE_IN_RESET`` reads 0;
                              after a reset of a few core cycles ``CORE_IN_RESET`` is 1 for
                              only about 109 ns (27 ``ring_clk`` cycles at 250 MHz, 2 or 3 at
                              25 MHz), so only ``CORE_RESET_SEEN`` is sure to be seen; in
                              release 1.0 this was about 29 ns (7 cycles at 250 MHz)
-pending ``START``            dropped, never started; ``START_PENDING`` clears
+pending ``START``            dropped, never started; ``START_PENDING`` reads 0 within 5
+                             ``ring_clk`` and 12 ``core_clk`` cycles after the later of the
+                             ``START``'s execution and the third ``core_clk`` edge after
+                             ``core_rst_n`` rises
 ``START`` during the flag    dropped in the same way if the core has not armed yet, see below
 first cycle after reset      ``in_tvalid`` high is not taken (no job runs); a ``START``
                              executed once ``CORE_IN_RESET`` reads 0 runs a normal job
@@ -388,6 +427,9 @@ after the reset              bytes are dropped up to a byte with ``ring_in_first
                              offered in the first cycle after the reset is taken once
                              ``ring_in_ready`` rises, and executed
 configuration registers      keep their values
+``CORE_RESET_SEEN``          cleared; reads 1 again only once the ring sees the core's reset
+                             flag, so after a power-up in which the ring leaves reset after
+                             the core's flag has fallen it reads 0
 counter copies               read 0 until the next job end; for 3 ``ring_clk`` cycles after
                              the reset the ring takes the snapshot toggle without a copy,
                              which covers the toggle's own synchroniser, so a job end that

@@ -56,7 +56,8 @@ this order::
 
     O0, I0, I1, ..., I(NI-1), O1, I0, I1, ..., I(NI-1), ..., O(NO-1), I0, ..., I(NI-1)
 
-Every inner block is therefore sent once for each outer block. A beat carries
+Every inner block is therefore sent once for each outer block, and each block
+pair compares the keys of its inner block as sent in that round. A beat carries
 up to four keys, ``in_tuser[0]`` is 1 on inner blocks and 0 on outer blocks,
 and ``in_tlast`` marks the last beat of a block. The ingress follows this
 order from the configured lengths. It takes the block type from its position in
@@ -75,7 +76,9 @@ both modulo 2\ :sup:`32`.
 
 A job with ``OUTER_LEN`` or ``INNER_LEN`` equal to zero takes no keys. The DMA
 sends nothing for such a job, and it ends at once with the end-of-job beat
-described under Egress.
+described under Egress: that beat is valid from the 18th ``core_clk`` edge
+after the edge at which the job starts, so ``CYCLE_COUNT`` reads 19 with the
+egress ready.
 
 Output order
 ~~~~~~~~~~~~
@@ -145,8 +148,9 @@ module              function
 Ingress
 ~~~~~~~
 
-The ingress holds up to two beats. ``in_tready`` is a register and is high
-while a job runs, a beat register is free and the bank that the next key goes
+The ingress holds up to two beats. ``in_tready`` is a register. It rises at
+the earliest at the second ``core_clk`` edge after the edge at which the job
+starts, and it is high while a job runs, a beat register is free and the bank that the next key goes
 to is owned by the ingress. It drops for one cycle after every beat with
 ``in_tlast``, so that the check of the next block's bank stays registered. A beat's keys are written into the bank one per
 cycle in lane order, so a full beat takes four cycles and a block of 256 keys
@@ -457,17 +461,27 @@ to 53.7 ns, and the interface allows 40 ns at most (*Pipal-TJA interface*,
 section Resets). Release 1.0 stretched the flag by 31 core cycles, which
 covered 13.7 ns, and allowed 12 ns. The counters ``PAIR_COUNT``,
 ``CYCLE_COUNT`` and ``STALL_COUNT`` run in the core domain while a job runs
-and are held when it ends. At the end of a job the core toggles a snapshot
-flag, and the ring copies the counters when it sees the synchronised toggle
-change (a qualified crossing). After a reset of either domain the receiving
-side first takes the toggle's value without copying, so a reset never causes a
-copy of changing values. After a core reset the ring's copies keep their
-values until the next job end; after a ring reset they read zero until then.
-The ring's last-seen toggle is synchronised back into the core, and a new job
-starts only once it matches, so a start that was pending at the end of a job
-cannot clear the counters while the ring is still copying them.
-``CYCLE_COUNT`` and ``STALL_COUNT`` cover the cycles from the job's start to
-the transfer of its ``out_tlast`` beat.
+and are held when it ends. A start clears them and nothing else changes them
+outside a job: the core reset neither clears nor clocks them, so they hold a
+job's figures from its end until the next start, through any core reset. At
+the end of a job the core toggles a snapshot flag, and the ring copies the
+counters when it sees the synchronised toggle change (a qualified crossing).
+After a reset of either domain the receiving side first takes the toggle's
+value without copying, so the counts of a job that a core reset cut short,
+and the undefined counters before the first start, are never copied. A core
+reset that closely follows a job end leaves the copies with that job's
+figures, if the ring caught its toggle before it saw the reset flag, or with
+the figures they held; no value that a core reset has changed, or is
+changing, reaches them (*Pipal-TJA interface*, section Resets). After a core
+reset the ring's copies keep their values until the next job end; after a
+ring reset they read zero until then. The ring's last-seen toggle is
+synchronised back into the core, and a new job starts only once it matches,
+so a start that was pending at the end of a job cannot clear the counters
+while the ring is still copying them; after a core reset a start also waits
+for the end of the reset flag, which outlasts the ring's copy. ``CYCLE_COUNT``
+and ``STALL_COUNT`` count the ``core_clk`` edges after the edge at which the
+job starts, up to and including the edge that transfers the ``out_tlast``
+beat.
 
 Clocks, resets and modes
 ------------------------
@@ -493,6 +507,8 @@ on the first, and then resets the registers synchronously, because no ASAP7
 scan flop has an asynchronous reset. The clock must run while the reset is
 asserted, for at least four cycles of that clock. The domain's reset is ORed
 into every clock-gate enable, so gated registers take the reset too (R6).
+The job counters are the one exception: they take no reset, and their gates
+open only on a start or a count (section Status and counters).
 In ``scan_mode`` the synchronised resets are held inactive, so that shift and
 capture are not disturbed by the reset pins.
 
@@ -904,6 +920,27 @@ Clock latency. The tree is slower than release 1.4's, so release 1.5 drops
 into release 1.4's place (same LEF, pins and supply grid) but the chip
 balances its clock against release 1.5's own timing models (*Integration*,
 section Power recovery).
+
+Counter repair (release 1.6)
+----------------------------
+
+Release 1.6 is release 1.5 with the job counters kept across a core reset
+(section Status and counters), in a new layout by release 1.5's flow and
+settings in release 1.4's die, pins and supply grid. Its configuration is
+still signoff/pipal_tja_lowpower.toml under release 1.5's locked limits,
+power goal and frozen table included.
+
+The repair is eco/counter_copy.patch, held to the RTL like the power patch
+and applied after it. It takes the core reset out of the clear and out of the
+clock-gate enables of ``cycle_count``, ``pair_count`` and ``stall_count`` in
+``tja_cdc``, and sets ``REVISION`` to ``8'h04``. The bench patch
+eco/counter_copy_bench.patch adds the run ``copy_reset``: four-cycle core
+resets swept from 4 core cycles before a job's last beat to four ring
+periods and 10 core cycles after it, chained after ``core_reset`` at 4, 16
+and 40 ns. Release 1.6's synthesis is proved equal to release 1.4's RTL with
+the repair alone at every register and output (``make lowpower-equiv-1.4``),
+so the power patch still changes no register's value. The clock latencies are
+the new layout's own (*Integration*, section Power recovery).
 
 Verification
 ------------
