@@ -111,20 +111,20 @@ pipal_tja_lowpower,bench_stall_duty_pct,30.81
 pipal_tja_lowpower,bench_two_row_pair_cycles,1056
 pipal_tja_lowpower,bench_two_row_stall_cycles,0
 pipal_tja_lowpower,bench_workload_stall_cycles,0
-pipal_tja_lowpower,cell_area_um2,8845.73
-pipal_tja_lowpower,cell_power_mw,14.4699
+pipal_tja_lowpower,cell_area_um2,8848.59
+pipal_tja_lowpower,cell_power_mw,14.4886
 pipal_tja_lowpower,core_area_um2,15967
 pipal_tja_lowpower,die_area_um2,17109.8
 pipal_tja_lowpower,excepted_endpoints,1208
 pipal_tja_lowpower,exceptions,16
-pipal_tja_lowpower,hold_slack_ns,0.01368
+pipal_tja_lowpower,hold_slack_ns,0.013435
 pipal_tja_lowpower,max_delays_ns,0.833333
 pipal_tja_lowpower,period_ns,0.833333
-pipal_tja_lowpower,power_mw,61.1289
-pipal_tja_lowpower,setup_slack_ns,0.040627
-pipal_tja_lowpower,synth_cells,43858
+pipal_tja_lowpower,power_mw,61.1468
+pipal_tja_lowpower,setup_slack_ns,0.042919
+pipal_tja_lowpower,synth_cells,43702
 pipal_tja_lowpower,timed_endpoints,63692
-pipal_tja_lowpower,wire_length_um,255521
+pipal_tja_lowpower,wire_length_um,255868
 pipal_tja_metal,bench_any_cycles,33882
 pipal_tja_metal,bench_any_duplicate_pairs,0
 pipal_tja_metal,bench_any_lost_pairs,0
