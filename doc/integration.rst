@@ -44,6 +44,14 @@ Section Metal-only revision gives the changed layers, the used spares and the
 figures that moved. ``make views RELEASE=1.4`` writes its views, with the
 spare map and the changed-layer list, into ``build/views_1.4``.
 
+Release 1.6 is the power recovery of release 1.4 with the counter repair:
+release 1.4's function with ``REVISION`` ``8'h04`` and the counter copies
+kept across a core reset, in a new layout with release 1.4's LEF, pins,
+outline and supply straps, and a standard cells' power about 18% lower.
+Section Power recovery gives its clock latency and power. ``make views
+RELEASE=1.6`` writes its views, with the spare map, into ``build/views_1.6``.
+Release 1.5, the same without the repair, is built at commit f156562.
+
 Views
 -----
 
@@ -643,80 +651,86 @@ of 1.19% on VDD and 0.85% on VSS.
 Power recovery
 --------------
 
-Release 1.5 is a new layout of release 1.4's function, with the standard
-cells' power over the workload's join window cut from 17.65 to 14.47 mW.
-Its die, pins, pin order and M8 and M9 grid are release 1.4's, and so is its
-abstract, line for line, so it drops into release 1.4's place on the chip's
-floorplan and supply grid. Its clock latency is not release 1.4's, so the
-chip balances its clock against release 1.5's own timing models. Measured
-figures come from its whole sign-off (run lowpower1) and the project's
-scripts on the same layout with that run's parasitics (runs/lowpower1.rst).
+Release 1.6 is release 1.5, the power recovery of release 1.4, with the
+counter repair, in a new layout of its own. The standard cells draw 14.49 mW
+over the workload's join window, against 17.65 mW in release 1.4. Its die,
+pins, pin order and M8 and M9 grid are release 1.4's, and so is its
+abstract, line for line, so it drops into release 1.4's and release 1.5's
+place on the chip's floorplan and supply grid. Its clock latency is neither
+release 1.4's nor release 1.5's, so the chip balances its clock against
+release 1.6's own timing models. Measured figures come from its whole
+sign-off (run repair1) and the project's scripts on the same layout with
+that run's parasitics (runs/repair1.rst). Release 1.5's layout (run
+lowpower1, runs/lowpower1.rst) is built at commit f156562.
 
 What stays
 ~~~~~~~~~~
 
-- The abstract: ``make check-views RELEASE=1.5`` found release 1.5's LEF
+- The abstract: ``make check-views RELEASE=1.6`` found release 1.6's LEF
   equal to release 1.4's, 2,944 lines (``LEF against earlier``).
 - The ports, the pins and their order, the outline and the M8, V7, V8 and
   M9 supply grid (sign-off's ``frozen`` check against release 1.4's final
   DEF: 0 changes), the constraints of both modes and the port budgets.
-- The function cycle for cycle at the ports, ``REVISION`` ``8'h03`` and
-  codes 0 to 7. Release 1.5's synthesis is proved equal to release 1.4's
-  RTL at every register and output.
+- The function at the ports, codes 0 to 7, except the counter copies after
+  a core reset (below). Release 1.6's synthesis is proved equal to release
+  1.4's RTL with the counter repair alone at every register and output.
 - 16 scan chains, 45 spare clusters of the same cell mix
-  (doc/spare_map_1.5.csv, ``pipal_tja_spares.csv`` in the views), so that
-  metal-only fixes stay possible on release 1.5 too.
+  (doc/spare_map_1.6.csv, ``pipal_tja_spares.csv`` in the views), so that
+  metal-only fixes stay possible.
 
 What changes
 ~~~~~~~~~~~~
 
-Every mask: the placement, the clock tree and all routing are new. The
-scan chains hold other flops in another order (1,011 or 1,012 on chains 0 to
-14, 392 on chain 15), so the tester takes release 1.5's
-``pipal_tja_scan.json``. The clock gates number 325 (215 in release 1.4),
-and every one of them has its test enable on ``scan_en``.
+- ``REVISION`` reads ``8'h04``. A core reset that closely follows a job end
+  leaves ``PAIR_COUNT``, ``CYCLE_COUNT`` and ``STALL_COUNT`` with that job's
+  figures or the earlier ones, where release 1.5 could leave them at 0
+  (*Pipal-TJA interface*, section Resets). Host software that works round
+  the fault on ``REVISION`` ``8'h03`` or lower can drop it on ``8'h04``.
+- Every mask: the placement, the clock tree and all routing are new again.
+  The scan chains hold other flops in another order (1,011 or 1,012 on
+  chains 0 to 14, 392 on chain 15), so the tester takes release 1.6's
+  ``pipal_tja_scan.json``. The clock gates number 325, and every one of them
+  has its test enable on ``scan_en``.
 
 Clock latency
 ~~~~~~~~~~~~~
 
-``core_clk`` reaches its 15,174 register and SRAM clock pins 252.4 to
-281.6 ps after the pin at SS (skew 29.2 ps) and 149.0 to 170.1 ps at FF
-(21.1 ps), by ``make clock-trace`` on the parasitics of run lowpower1,
-against release 1.4's 223.7 to 234.7 ps and 146.1 to 157.6 ps. The timing
-models give these clock-tree paths for a 20 ps clock slew at the pin:
+``core_clk`` reaches its 15,174 register and SRAM clock pins 233.9 to
+268.0 ps after the pin at SS (skew 34.2 ps) and 139.6 to 159.7 ps at FF
+(20.0 ps), by ``make clock-trace`` on the parasitics of run repair1,
+against release 1.5's 252.4 to 281.6 ps and 149.0 to 170.1 ps and release
+1.4's 223.7 to 234.7 ps and 146.1 to 157.6 ps. The timing models give these
+clock-tree paths for a rising 20 ps clock slew at the pin:
 
-==========  =======  =============================  =============================
-clock       corner   release 1.5 (early to late)    release 1.4 (early to late)
-==========  =======  =============================  =============================
-core_clk    SS       201.7 to 241.6 ps              188.0 to 211.0 ps
-core_clk    FF       125.6 to 151.3 ps              128.3 to 144.7 ps
-ring_clk    SS       113.9 to 132.6 ps              111.3 to 119.4 ps
-ring_clk    FF       70.2 to 81.3 ps                74.7 to 80.2 ps
-==========  =======  =============================  =============================
+==========  =======  ====================  ====================  ====================
+clock       corner   release 1.6           release 1.5           release 1.4
+==========  =======  ====================  ====================  ====================
+core_clk    SS       185.1 to 232.4 ps     201.7 to 241.6 ps     188.0 to 211.0 ps
+core_clk    FF       116.5 to 143.2 ps     125.6 to 151.3 ps     128.3 to 144.7 ps
+ring_clk    SS       105.8 to 117.6 ps     113.9 to 132.6 ps     111.3 to 119.4 ps
+ring_clk    FF       63.7 to 71.7 ps       70.2 to 81.3 ps       74.7 to 80.2 ps
+==========  =======  ====================  ====================  ====================
 
 A chip balanced for release 1.4 would see ``core_clk`` inside the block up
-to 30.6 ps later at SS, which its ingress and egress timing at the block's
+to 21.4 ps later at SS, which its ingress and egress timing at the block's
 edge does not allow for, so the chip must time its top against release
-1.5's models and balance its trees again. The views check found minimum
-periods of 800.5 ps (SS) and 449.5 ps (FF) on ``core_clk`` and 1,056.3 and
-574.3 ps on ``ring_clk``, and the egress output nearest between the corners
-is ``out_tdata[95]`` (382.9 ps at SS, 211.2 ps at FF).
+1.6's models and balance its trees again. The views check found minimum
+periods of 796.6 ps (SS) and 457.5 ps (FF) on ``core_clk`` and 838.8 and
+465.8 ps on ``ring_clk``, and the egress output nearest between the corners
+is ``out_tdata[97]`` (374.1 ps at SS, 205.0 ps at FF).
 
-Hold at FF is handed over at 13.7 ps in func and shift (sign-off), and setup
-at SS has +40.6 ps of slack in func.
+Hold at FF is handed over at 13.4 ps in func and shift (sign-off), and setup
+at SS has +42.9 ps of slack in func.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 On the workload over the join window (2,000 to 7,000 ns), sign-off
-estimated 61.13 mW at TT, against 64.30 mW for release 1.4: 46.66 mW in the
+estimated 61.15 mW at TT, against 64.30 mW for release 1.4: 46.66 mW in the
 SRAMs, which this release leaves as they were (20 mW from their 3 and 4 mW
-estimates, which sign-off adds to 26.66 mW from the macros' own Liberty),
-and 14.47 mW in the standard cells, against 17.65 mW. Over the whole run the
-project's power report estimates the standard cells at 13.35 mW against
-16.49 mW for release 1.4, whose own whole sign-off read 16.53 mW
-(runs/lowpower1.rst). The static drop is 1.19% on
-VDD and 0.85% on VSS.
+estimates, which sign-off adds to the macros' own Liberty), and 14.49 mW in
+the standard cells, against 17.65 mW. The static drop is 1.19% on VDD and
+0.85% on VSS.
 
 Resets
 ------

@@ -911,7 +911,7 @@ the copy is refused otherwise. It gives each inner bank's filter bits a
 clock gate that opens only on a write of that bank. No register changes its
 value, so the patch lists none, and release 1.5's synthesis is proved equal
 to release 1.4's RTL at every register and output (``make
-lowpower-equiv-1.4``). Synthesis runs the same script with
+lowpower-equiv-1.4`` at commit f156562). Synthesis runs the same script with
 tools/synth_lowpower.tcl, which turns register enables of four bits or more
 into clock gates. It ties their test enables, and the placement stage moves
 all 108 of them to ``scan_en``.

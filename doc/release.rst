@@ -2,23 +2,143 @@ Pipal-TJA releases
 ==================
 
 Each release of the ``pipal_tja`` hard macro is named by its commit, and it
-is built and judged as a whole. Release 1.5 is the current one: a new layout
-of release 1.4's function in release 1.4's die, pins and supply grid, with
-the standard cells' power over the workload's join window cut by 18%.
+is built and judged as a whole. Release 1.6 is the current one: release 1.5,
+the power recovery of release 1.4, with the job counters kept across a core
+reset, in a new layout in release 1.4's die, pins and supply grid. Release
+1.5 stays the power recovery without that repair, built at commit f156562.
 Release 1.4 stays the metal-only revision of release 1.3 that gives
 ``OPERATOR`` code 6 the meaning ANY; release 1.3 the compact derivative of
 release 1.1, with spare cells; release 1.2 the 1.4 GHz speed grade, release
 1.1 the 1.2 GHz part in the larger outline, and release 1.0 stays buildable,
 because release 1.1 is an ECO on its routed database and ``make`` rebuilds
-that database from the frozen RTL. ``make signoff`` builds and judges all
-six. *Pipal-TJA integration* tells the chip how to place, clock, power and
+that database from the frozen RTL. ``make signoff`` builds and judges
+releases 1.0 to 1.4 and 1.6. *Pipal-TJA integration* tells the chip how to place, clock, power and
 constrain the block, and *Pipal-TJA interface* describes its ports and
 registers.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 0b3d942: its design, flow and sign-off files and the
+records of run repair1; later commits add documents and run records alone.
+It is release 1.5 with the counter repair:
+``REVISION`` reads ``8'h04``, and a core reset that closely follows a job end
+leaves ``PAIR_COUNT``, ``CYCLE_COUNT`` and ``STALL_COUNT`` with that job's
+figures or the earlier ones, at every ring period from 4 to 40 ns, where
+release 1.5 could leave them at 0. Everything else at the ports is release
+1.5's, and so are its die (165.456 x 103.410 um), ports, pins, pin order and
+M8 and M9 grid; its LEF is release 1.4's, line for line. Everything below M8
+is new again.
+
+- RTL: ``eco/counter_copy.patch``, held to the RTL like the power patch and
+  applied after it to the copy under ``build/lowpower/src``, takes the core
+  reset out of the clear and the clock-gate enables of the three job
+  counters in ``tja_cdc`` and sets ``REVISION``. Its synthesis is proved
+  equal to release 1.4's RTL with the repair alone at every register and
+  output (``make lowpower-equiv-1.4``).
+- Bench: ``eco/counter_copy_bench.patch`` adds ``copy_reset``, chained after
+  ``core_reset`` at 4, 16 and 40 ns: 35, 92 and 208 four-cycle core resets
+  around a job's last beat, each followed by a read of the three copies.
+  The same runs fail on release 1.5's RTL (``make
+  lowpower-copy-reset-1.5``), and CI runs both that and sign-off's bench on
+  release 1.6 (``make lowpower-bench``).
+- Layout: release 1.5's flow (flow/lowpower.tcl) and settings on the new
+  synthesis, with the same 45 spare clusters (doc/spare_map_1.6.csv).
+- Sign-off: ``signoff/pipal_tja_lowpower.toml`` under release 1.5's locked
+  limits, power goal and frozen table unchanged.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run repair1 (whole sign-off, final DEF ``42893aa2...``) and
+the project's scripts on it with that run's parasitics (runs/repair1.rst),
+beside release 1.5's from run lowpower1. The DRC row counts the default
+draw of repair1 and the draws of seeds 1 to 11 (runs/repair_drc_seeds.rst).
+The SRAMs have typical views only, so every figure that involves their timing or power is an
+estimate.
+
+=========================================  =====================  ==============================  ==============================
+target                                     limit                  release 1.6 (repair1)           release 1.5 (lowpower1)
+=========================================  =====================  ==============================  ==============================
+counter copies after a four-cycle core     the job's or the       held in 35, 92 and 208 resets   0 at resets 5, 29 and 67
+reset near a job end, 4, 16 and 40 ns      earlier figures        (RTL and both netlists)         cycles after the last beat
+standard cells' power, join window, TT     <= 15.0 mW             14.49 mW                        14.47 mW
+power over the window, SRAMs included      none                   61.15 mW, SRAMs 46.66 mW        61.13 mW, SRAMs 46.66 mW
+setup, func, SS 0.63 V 100 C, 833.333 ps   slack >= 0             +42.9 ps                        +40.6 ps
+setup, shift, SS                           slack >= 0             +594.9 ps                       +543.1 ps
+hold, FF 0.77 V 0 C, both modes            slack >= 0             +13.4 ps                        +13.7 ps
+hold, SS                                   slack >= 0             +37.2 ps                        +39.0 ps
+frozen against release 1.4: ports, pins,   0 changes              0 changes each                  0 changes each
+pin order, outline, M8, V7, V8, M9
+LEF against release 1.4 (views check)      equal                  equal, 2,944 lines              equal, 2,944 lines
+core_clk insertion, SS, late               <= 350 ps              268.0 ps                        281.6 ps
+core_clk skew, SS                          <= 80 ps               34.2 ps                         29.2 ps
+core_clk latency at FF                     none                   139.6 to 159.7 ps               149.0 to 170.1 ps
+clock slew at the registers, TT            <= 60 ps               49.6 ps                         47.1 ps
+SLVT share of cells                        <= 25%                 4.0% (1,969 of 48,878)          2.1% (1,033 of 48,587)
+hold handed over at FF, func and shift     >= 10 ps               13.4 ps                         13.7 ps
+clock gates, test enable on scan_en        every gate             325 of 325                      325 of 325
+spare cells                                under 2%, within       810 (1.66%), 95.1 um2 (1.08%),  810 (1.67%), 95.1 um2 (1.08%),
+                                           15 um                  within 14.4 um                  within 14.4 um
+static IR drop, VDD and VSS (estimate)     <= 3%                  1.19%, 0.85%                    1.19%, 0.85%
+DRC                                        no rule beyond stock   0 markers in 12 draws, 155 of   0 markers in 11 draws, 153 of
+                                                                  187 windows                     187 windows
+LVS, routing                               clean                  clean, 0 router violations      clean, 0 router violations
+equivalence to synthesis and RTL           proved                 proved; synthesis also to       proved; synthesis also to
+                                                                  release 1.4's RTL with the      release 1.4's RTL
+                                                                  repair
+throughput, 256 x 256 block pair           <= 1,056 cycles        1,055.9                         1,055.9
+workload core cycles                       10,353                 10,353                          10,353
+bench coverage, lines and branches         >= 90%                 100%, 100%                      100%, 100%
+mutants, first draw and control            26 of 30, 14 of 20     29 of 30, 20 of 20              29 of 30, 20 of 20
+placed cells                               about 50,000           48,878, 810 of them spares      48,587, 810 of them spares
+wire length                                none                   255,868 um                      255,521 um
+=========================================  =====================  ==============================  ==============================
+
+``make -j2 signoff`` on a fresh clone of commit 0b3d942, with an empty
+build folder and the locked limits beside it, rebuilt releases 1.0 to 1.4
+and 1.6, ran the six configurations in two lanes and the project's scripts
+on the six layouts, and ended with exit 0 in 118 minutes (run clean8). All
+six configurations gave SIGNOFF PASS with the lock and record checks,
+releases 1.0 to 1.4 came out with the same final DEFs as before and release
+1.6 with that of run repair1, and every project script passed
+(runs/clean8.rst). CI on a fresh clone of the same commit with an empty
+HOME passed its 30 steps in 691 s.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views RELEASE=1.6`` writes into ``build/views_1.6/``: GDS, the LEF
+abstract (release 1.4's, line for line), Liberty at SS and at FF, the
+routed netlist, SPEF, the SDC of both modes, the scan chain description,
+the spare map (``pipal_tja_spares.csv``) and a manifest naming release 1.6
+and the commit. ``make check-views RELEASE=1.6`` checks it and compares its
+abstract with release 1.4's, so release 1.4's views are written first. The
+pictures are doc/layout_1.6.png and doc/clock_tree_1.6.png (``make
+lowpower-picture lowpower-clock-picture``, copied by hand). The drop-in and
+clock notes are in *Pipal-TJA integration*, section Power recovery.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAMs have typical views only, and their clocks and enables are
+  release 1.4's, so their 46.66 mW is unchanged.
+- The clock latency differs from releases 1.4 and 1.5, so a chip that takes
+  release 1.6 balances its clock against release 1.6's models.
+- The bench runs ``copy_reset`` at ring periods of 4, 16 and 40 ns and at
+  ``GRID_ROWS`` 9; the runs at 5, 8, 12, 20, 25, 33 and 37 ns and at 8 and
+  10 rows were scratch runs (runs/repair1.rst).
+- The DRC draws reached 155 of the 187 windows; the other 32, 27 of them
+  over the SRAMs, were not checked (runs/repair_drc_seeds.rst).
+- Sizing of the logic, the plan's fourth power lever, was not tried.
 
 Release 1.5
 -----------
 
-Release 1.5 is commit d5a93d2. Its function, registers and ``REVISION``
+Release 1.5 is commit d5a93d2, and the tree builds it up to commit f156562;
+from then on ``build/lowpower`` holds release 1.6. In releases 1.0 to 1.5 a
+core reset shortly after a job end can leave the counter copies at 0, which
+release 1.6 repairs. Its function, registers and ``REVISION``
 (``8'h03``) are release 1.4's, cycle for cycle at the ports, and so are its
 die (165.456 x 103.410 um), ports, pins, pin order and M8 and M9 grid; its
 LEF is release 1.4's, line for line. Everything below M8 is new.
@@ -120,7 +240,7 @@ passed on the six layouts (runs/clean7.rst).
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views RELEASE=1.5`` writes into ``build/views_1.5/``: GDS, the LEF
+At commit f156562, ``make views RELEASE=1.5`` writes into ``build/views_1.5/``: GDS, the LEF
 abstract (release 1.4's, line for line), Liberty at SS and at FF, the
 routed netlist, SPEF, the SDC of both modes, the scan chain description,
 the spare map (``pipal_tja_spares.csv``) and a manifest naming release 1.5

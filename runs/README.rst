@@ -86,6 +86,13 @@ clean6              d5a93d2   make signoff,     +40.6     0       +13.7    0    
                               six releases
 clean7              6bb2e4d   make signoff,     +40.6     0       +13.7    0          0       8,846
                               two lanes
+repair1             4e4c686   counter repair,   +42.9     0       +13.4    0          0       8,849
+                              whole sign-off
+repair_drc_seeds    0b3d942   DRC, 11 seeds     --        --      --       --         0       --
+                              (1.6)
+clean8              0b3d942   make signoff,     +42.9     0       +13.4    0          0       8,849
+                              releases 1.0 to
+                              1.4 and 1.6
 ==================  ========  ================  ========  ======  =======  =========  ======  ================
 
 The slack of ``trial_synthesis`` is the synthesis estimate with wires; the
@@ -106,4 +113,7 @@ figures of releases 1.0 and 1.1 equal those of ``clean2``. The cell area exclude
 fill. The ``power*`` and ``lowpower*`` runs are release 1.5's, recorded in
 runs/power0.rst to runs/power3.rst, runs/lowpower1.rst, runs/lowpower_release.rst,
 runs/clean6.rst and runs/clean7.rst; ``power0`` measured
-release 1.4's layout, and power1 to power3 give the flow's own extraction.
+release 1.4's layout, and power1 to power3 give the flow's own extraction. The ``repair*`` runs and
+``clean8`` are release 1.6's, recorded in runs/repair1.rst,
+runs/repair_drc_seeds.rst and runs/clean8.rst; the row of ``clean8`` gives
+release 1.6's figures.

@@ -11,38 +11,80 @@ core runs at 1.2 GHz on `core_clk` (releases 1.0, 1.1, 1.3 and 1.4) or at 1.4 GH
 (release 1.2, the speed grade), and a daisy-chained register ring on
 `ring_clk` (25 to 250 MHz, asynchronous) programs it.
 
-![Routed layout of release 1.5](doc/layout_1.5.png)
+![Routed layout of release 1.6](doc/layout_1.6.png)
 
-This is release 1.5 of the block, commit d5a93d2: a power recovery of
-release 1.4 for the chip's next tape-out. It is a new layout of release
-1.4's function (`REVISION` `8'h03`, cycle for cycle at the ports) in release
-1.4's die, pins, pin order and M8 and M9 grid, with the standard cells'
-power over the workload's join window cut from 17.65 to 14.47 mW (goal
-15.0 mW). The inner banks' filter bits are clocked only on a bank write
-(the RTL patch `eco/power.patch`), synthesis turns register enables into
-clock gates whose test enables the placement stage moves to `scan_en`, and
-the clock tree is built for power: LVT buffers up to BUFx12f, no DC clock
-gates, and leaves of up to 45 pins at a slower edge, within the limits of
-350 ps of insertion and 80 ps of skew. Its LEF is release 1.4's line for
-line, so it drops into release 1.4's place, but its clock latency is new and
-the chip balances its clock against release 1.5's own models
-(doc/integration.rst, section Power recovery). Its whole sign-off
-(`signoff/pipal_tja_lowpower.toml`, run `lowpower1`) gave SIGNOFF PASS,
-frozen and goals included, and the project's scripts pass on its layout.
-doc/release.rst is the page for chip integration, with the commit and the
-run behind every figure, and keeps the earlier releases' pages; release 1.4
-(commit 1de3212, the metal-only revision with `OPERATOR` code 6 ANY), 1.3
-(commit 19164ff, the compact derivative of release 1.1), 1.2 (commit
-ca1170e, the 1.4 GHz speed grade), 1.1 (commit 9209db3, an ECO on 1.0's
-routed database) and 1.0 (commit bd1145d) stay as they were and are rebuilt
-and signed off by the same `make signoff`. Later commits on main add the
-two-lane `make signoff`, run records, documents and a tag option of the
-power report only; run `clean7` rebuilt and signed off all six releases
-from a fresh clone of main at 6bb2e4d.
+This is release 1.6 of the block, commit 0b3d942: release 1.5, the power recovery of
+release 1.4, with the counter repair. In release 1.5 a core reset that
+starts within about two ring periods after a job end's snapshot toggle
+reaches the ring clears the job counters before the ring copies them, so
+`PAIR_COUNT`, `CYCLE_COUNT` and `STALL_COUNT` can read 0 after it. In
+release 1.6 only a start clears the counters, so after a core reset the
+copies hold the finished job's figures or the earlier ones, at every ring
+period from 4 to 40 ns, and `REVISION` reads `8'h04`. The repair is the RTL
+patch `eco/counter_copy.patch`, applied after release 1.5's three patches;
+the bench gains the test `copy_reset` (`eco/counter_copy_bench.patch`),
+which fails on release 1.5's RTL and passes on the repair. Release 1.6 is a
+new layout by release 1.5's flow and settings, in release 1.4's die, pins,
+pin order and M8 and M9 grid, and its LEF is release 1.4's line for line. It
+is signed off under release 1.5's locked limits,
+`signoff/pipal_tja_lowpower.toml` with the frozen table and both goals:
+SIGNOFF PASS in run `repair1`, with 14.49 mW of standard cells over the join
+window (goal 15.0 mW). Its clock latency is its own, so the chip balances
+its clock against release 1.6's models (doc/integration.rst, section Power
+recovery). doc/release.rst is the page for chip integration, with the commit
+and the run behind every figure, and keeps the earlier releases' pages.
 
-![Release 1.5's clock nets over its placed cells](doc/clock_tree_1.5.png)
+Release 1.5 (commit d5a93d2) is no longer built by this tree: `make`
+builds release 1.6 in `build/lowpower` in its place. Its layout, scripts and
+sign-off run as they did at commit f156562. Release 1.4 (commit 1de3212, the
+metal-only revision with `OPERATOR` code 6 ANY), 1.3 (commit 19164ff, the
+compact derivative of release 1.1), 1.2 (commit ca1170e, the 1.4 GHz speed
+grade), 1.1 (commit 9209db3, an ECO on 1.0's routed database) and 1.0
+(commit bd1145d) stay as they were and are rebuilt and signed off by the
+same `make signoff`.
 
-## Release 1.5 beside release 1.4
+![Release 1.6's clock nets over its placed cells](doc/clock_tree_1.6.png)
+
+## Release 1.6 beside release 1.5
+
+Release 1.6's figures come from run `repair1` (runs/repair1.rst): its whole
+sign-off under `signoff/pipal_tja_lowpower.toml` and the project's scripts on
+the same layout with that run's parasitics, in the working copy at commit
+4e4c686. Release 1.5's come from run `lowpower1` (runs/lowpower1.rst) and
+release 1.4's power from run `power0`. The SRAMs have typical views only, so
+every figure that involves their timing or power is an estimate.
+
+| target | limit | release 1.5 (lowpower1) | release 1.6 (repair1) | status (1.6) |
+|---|---|---|---|---|
+| counter copies after a four-cycle core reset near a job end, ring at 4, 16 and 40 ns (bench `copy_reset`) | the finished job's figures or the earlier ones | read 0 at resets 5, 29 and 67 core cycles after the last beat | 35, 92 and 208 resets, every one with the job's or the earlier figures, in the RTL and both netlists | met |
+| standard cells' power over the join window, TT (locked goal) | <= 15.0 mW | 14.47 mW | 14.49 mW | met |
+| power over the window, SRAMs included (estimate) | none | 61.13 mW | 61.15 mW | recorded |
+| core_clk setup, SS, 5% OCV, 25 ps | slack >= 0 | +40.6 ps (func), +543 ps (shift) | +42.9 ps (func), +595 ps (shift) | met |
+| hold, SS and FF | slack >= 0 | +13.7 ps (FF), +39.0 ps (SS) | +13.4 ps (FF), +37.2 ps (SS) | met |
+| core clock insertion, SS (project script) | <= 350 ps | 281.6 ps | 268.0 ps | met |
+| core clock skew, SS (project script) | <= 80 ps | 29.2 ps | 34.2 ps | met |
+| core clock latency at FF (clock trace) | none | 149.0 to 170.1 ps | 139.6 to 159.7 ps | recorded |
+| clock slew at the registers, TT (sign-off) | <= 60 ps | 47.1 ps | 49.6 ps | met |
+| SLVT share of cells (project script) | <= 25% | 2.1% (1,033 of 48,587) | 4.0% (1,969 of 48,878) | met |
+| hold handed over at FF, func and shift | >= 10 ps | 13.7 ps | 13.4 ps | met |
+| frozen against release 1.4 (ports, pins, pin order, outline, M8, V7, V8, M9) | 0 changes | 0 changes | 0 changes | met |
+| LEF against release 1.4 (views check) | equal | equal, 2,944 lines | equal, 2,944 lines | met |
+| the two fixed one-cycle paths, no exception (project script) | slack >= 0 | broadcast +558.1 ps, stall +71.8 ps | broadcast +545.9 ps, stall +65.3 ps | met |
+| clock gates with their test enable on `scan_en` (project script) | every gate | 325 of 325 | 325 of 325 | met |
+| spare cells (spare map) | under 2% of count and area, within 15 um | 810 (1.67%), 95.1 um2 (1.08%), within 14.4 um | 810 (1.66%), 95.1 um2 (1.08%), within 14.4 um, 45 clusters | met |
+| static IR drop, VDD and VSS (estimate) | <= 3% | 1.19%, 0.85% | 1.19%, 0.85% | met |
+| DRC | no rule beyond a stock block's | 0 markers in 11 draws, 153 of 187 windows | 0 markers in the default draw (38 windows) | met |
+| LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | met |
+| equivalence | to synthesis and RTL | proved; synthesis also equal to release 1.4's RTL | proved; synthesis also equal to release 1.4's RTL with the repair | met |
+| throughput, 256 x 256 block pair (locked goal) | <= 1,056 cycles | 1,055.9 | 1,055.9 | met |
+| workload length | 10,353 core cycles | 10,353 | 10,353 | met |
+| bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | met |
+| placed cells | about 50,000 | 48,587 | 48,878 | met |
+| wire length | none | 255,521 um | 255,868 um | recorded |
+
+## Earlier releases
+
+### Release 1.5 beside release 1.4
 
 Release 1.5's figures come from run `lowpower1` (runs/lowpower1.rst): the
 whole sign-off of `signoff/pipal_tja_lowpower.toml` at commit d5a93d2, and
@@ -79,7 +121,8 @@ estimate.
 | placed cells | about 50,000 | 49,748 | 48,587 | met |
 | wire length | none | 259,209 um | 255,521 um | recorded |
 
-## Earlier releases
+### Releases 1.1 to 1.4
+
 
 
 Release 1.4's figures come from run `metal2` (runs/metal2.rst): the whole
@@ -133,14 +176,37 @@ every figure that involves their timing or power is an estimate.
 | mutants of the changed lines (project) | all killed | -- | -- | -- | 13 of 13 | met |
 | GDS against release 1.3 (project script) | metal and vias alone differ | -- | -- | -- | M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 differ; 198,264 cell placements, base, supply and pin layers equal | met |
 
-## What changed from release 1.4
+## What release 1.6 changed from release 1.5
+
+- Function: `eco/counter_copy.patch`, RTL hunks alone, applied after the
+  power patch to the copy under `build/lowpower/src`, takes the core reset
+  out of the clear and out of the clock-gate enables of `cycle_count`,
+  `pair_count` and `stall_count` in `tja_cdc`, and sets `REVISION` to
+  `8'h04`. Nothing else changes: release 1.6's synthesis is proved equal to
+  release 1.4's RTL with the repair alone at every register and output
+  (`make lowpower-equiv-1.4`), so the power patch still changes no
+  register's value.
+- Bench: `eco/counter_copy_bench.patch` adds `copy_reset`, chained after
+  `core_reset` in the runs at 4, 16 and 40 ns, so the bench keeps twelve
+  runs; `make lowpower-copy-reset-1.5` shows the same runs failing on release
+  1.5's RTL, and CI runs both it and sign-off's bench on release 1.6
+  (`make lowpower-bench`).
+- Sign-off: the counters' crossing is stated by release 1.6's configuration
+  as the repaired design works; releases 1.0 to 1.4 take theirs, with the
+  fault, from `signoff/pipal_tja.counters_1.0.toml`.
+- Layout: a new run of release 1.5's flow (flow/lowpower.tcl) on the new
+  synthesis, with the same 45 spare clusters (doc/spare_map_1.6.csv).
+- Documents: *Pipal-TJA specification*, sections Status and counters and
+  Counter repair, and *Pipal-TJA interface*, sections Registers and Resets.
+
+## What release 1.5 changed from release 1.4
 
 - Nothing in the function: release 1.4's two patches, then `eco/power.patch`
   in a third copy under `build/lowpower/src`, which gives each inner bank's
   filter bits a clock gate on the bank's write. The build refuses a power
   patch with any hunk outside rtl/ (`make lowpower-patch-check-fail`), and
   release 1.5's synthesis is proved equal to release 1.4's RTL at every
-  register and output (`make lowpower-equiv-1.4`).
+  register and output (`make lowpower-equiv-1.4` at commit f156562).
 - Synthesis: the same script at 833.333 ps with tools/synth_lowpower.tcl,
   which converts register enables of four bits or more into clock gates
   (108 gates for 574 bits).
@@ -209,36 +275,40 @@ every figure that involves their timing or power is an estimate.
 
 ## Closed for this release
 
-Nothing of release 1.5 is open; the known limits below stay as they are.
+Release 1.6's repair, bench test, CI step, layout and sign-off are closed;
+the known limits below stay open.
 
-- The locked goal: 14.47 mW of standard cells over the join window against
-  15.0 mW (release 1.4: 17.65 mW), with the workload's 10,353 core cycles and
-  1,055.9 cycles a block pair.
-- Release 1.5's whole sign-off (`lowpower1`) gave SIGNOFF PASS, frozen and
-  goals included, and the project's scripts passed on its layout in the
-  working copy: clock figures, both fixed paths, the clock trace, the clock
-  gates' test enables, the floorplan check on the routed layout and the
-  spare map (runs/lowpower1.rst).
-- The release run `lowpower_release` gave SIGNOFF PASS with nothing open
-  (runs/lowpower_release.rst).
-- `make signoff` on a fresh clone of d5a93d2 with an empty build folder
-  (run `clean6`, 140 minutes) rebuilt releases 1.0 to 1.4 to the same final
-  DEFs as before (`fe81e2f6...`, `41ebe2f8...`, `7916503c...`,
-  `03b7dbd7...`, `db1c5816...`) and release 1.5 to that of `lowpower1`
-  (`18f52de5...`); four sign-offs passed and every project script passed on
-  all six layouts. Releases 1.0 and 1.2 lost their routing check's rules
-  item to the kernel's memory killer, with three lanes of sign-off runs and
-  other runs on the machine, and passed it when it ran again alone in the
-  same clone (runs/clean6.rst).
-- `make -j2 signoff` in its two-lane form, on a fresh clone of 6bb2e4d
-  (release 1.5's design, flow and scripts) with an empty build folder and
-  the locked limits beside it (run `clean7`, 204 minutes), rebuilt all six
-  releases to the same final DEFs, gave SIGNOFF PASS in all six
-  configurations with the lock check, and every project script passed on
-  the six layouts (runs/clean7.rst).
-- `make views RELEASE=1.5` writes the views with the spare map, and `make
-  check-views RELEASE=1.5` passes on them, the LEF equal to release 1.4's.
-- Review rows P1 to P5 are closed (doc/design_review.rst).
+- The counter copies: on release 1.6's RTL the bench's `copy_reset` runs at
+  4, 16 and 40 ns put 35, 92 and 208 four-cycle core resets from 4 core
+  cycles before a job's last beat to four ring periods and 10 core cycles
+  after it, and every time the copies held the job's figures or the earlier
+  ones; sign-off's gate simulation printed the same counts on both
+  netlists. On release 1.5's RTL the same runs fail with the copies at 0
+  (`make lowpower-copy-reset-1.5`, in CI).
+- CI runs sign-off's bench on release 1.6's RTL, bench and model
+  (`make lowpower-bench`: lock, design and bench, 16 of 16 bench items).
+- Release 1.6's whole sign-off (`repair1`) gave SIGNOFF PASS under release
+  1.5's locked limits, frozen and both goals included: 14.49 mW of standard
+  cells over the join window, 1,055.9 cycles a block pair. The project's
+  scripts passed on its layout in the working copy: scan shift, reset state,
+  clock figures, both fixed paths, hold at FF, the clock trace, the clock
+  gates' test enables, the floorplan check on the routed layout, the spare
+  map and the equivalence of its synthesis to release 1.4's RTL with the
+  repair (runs/repair1.rst).
+- `make views RELEASE=1.6` writes the views with the spare map, and `make
+  check-views RELEASE=1.6` passes on them, the LEF equal to release 1.4's
+  (runs/views_1.6.txt).
+- `make -j2 signoff` on a fresh clone of 0b3d942 with an empty build
+  folder and the locked limits beside it (run `clean8`, 118 minutes)
+  rebuilt releases 1.0 to 1.4 to the same final DEFs as before
+  (`fe81e2f6...`, `41ebe2f8...`, `7916503c...`, `03b7dbd7...`,
+  `db1c5816...`) and release 1.6 to that of `repair1` (`42893aa2...`),
+  gave SIGNOFF PASS in all six configurations with the lock and record
+  checks, and every project script passed on the six layouts
+  (runs/clean8.rst).
+- CI (`.ci/run`) on a fresh clone of 0b3d942 with an empty HOME: 30 passed,
+  0 failed in 691 s (runs/clean8.rst).
+- Review row D9 is fixed (doc/design_review.rst).
 
 ## Known limits
 
@@ -249,7 +319,9 @@ These pass, but rest on less than a full check:
   4.7 mW at 1.4 GHz) plus their Liberty, and every IR and SRAM timing
   figure is an estimate.
 - The DRC deck checks a sample of the die (38 of 187 windows a run on the
-  compact, 46 of 228 on the larger outline). On release 1.5 the default
+  compact, 46 of 228 on the larger outline). On release 1.6 the default
+  draw and seeds 1 to 11 were clean and reached 155 windows; the other 32,
+  27 of them over the SRAMs, were not checked (runs/repair_drc_seeds.rst). On release 1.5 the default
   draw and seeds 1 to 10 were clean and reached 153 windows; the other 34,
   27 of them over the SRAMs, were not checked (runs/lowpower_release.rst). On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
   and seeds 1 to 18 were clean and reached 163 of the 187 windows; the 24
@@ -263,11 +335,14 @@ These pass, but rest on less than a full check:
   (`next_group_never_first`, `make bench-checks`); it is not proved, and the
   sign-off bench cannot carry the assertion, since it allows no reference
   into the design.
-- Ring periods other than 4, 12, 16 and 40 ns were not simulated.
+- Ring periods other than 4, 12, 16 and 40 ns were not simulated in the
+  bench; `copy_reset` also passed at 5, 8, 12, 20, 25, 33 and 37 ns and at
+  `GRID_ROWS` 8 and 10 in scratch runs (runs/repair1.rst), which CI does not
+  repeat.
 - Hold at a chip's flat timing was not measured; the block hands over at
   least 10 ps at FF for it.
 - Sizing of the logic, the plan's fourth power lever, was not tried on
-  release 1.5; the goal was met with 0.53 mW in hand.
+  releases 1.5 and 1.6; release 1.6 meets the goal with 0.51 mW in hand.
 
 ## RTL freeze
 
@@ -281,7 +356,10 @@ and release 1.3 from release 1.1's netlist of it. Release 1.4 adds
 `eco/operator_any.patch` after it in a second copy under `build/metal/src`,
 whose synthesis is the reference of release 1.4's equivalence; its layout is
 release 1.3's, rewired. Release 1.5 adds `eco/power.patch`, RTL hunks alone,
-after both in a third copy under `build/lowpower/src`.
+after both in a third copy under `build/lowpower/src`. Release 1.6 builds the
+same copy with `eco/counter_copy_bench.patch` after release 1.4's two
+patches and `eco/counter_copy.patch`, RTL hunks alone, after the power
+patch.
 
 ## Using the repository
 
@@ -291,7 +369,7 @@ tools named in tools/README.rst, Verilator, OpenROAD, KLayout, z3 and
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, the patched bench through the ECO configuration, its bench checks, the ring period study and its failing expectation, the patched bench at 714.285 ps through the speed grade's configuration, synthesis, placement, floorplan check, equivalence, early sign-off, the compact derivative's floorplan and placement with its floorplan check and the pin order check on two swapped pins, and release 1.4's bench through sign-off, its bench checks, the ANY study on the RTL with its failing expectation, and the change list check with its nine bad lists, and release 1.5's patch hunk check with its bench hunk, its placement and floorplan check, the clock gates' test enables on its placed netlist with the failing input, and its early sign-off |
+| `make test` | the landing checks that CI runs: bench and mutants, the bench checks and their failing input, the patched bench through the ECO configuration, its bench checks, the ring period study and its failing expectation, the patched bench at 714.285 ps through the speed grade's configuration, synthesis, placement, floorplan check, equivalence, early sign-off, the compact derivative's floorplan and placement with its floorplan check and the pin order check on two swapped pins, and release 1.4's bench through sign-off, its bench checks, the ANY study on the RTL with its failing expectation, and the change list check with its nine bad lists, and the power patch's hunk check with its bench hunk, release 1.6's bench through sign-off, the `copy_reset` runs on release 1.5's RTL, which must fail, release 1.6's placement and floorplan check, the clock gates' test enables on its placed netlist with the failing input, and its early sign-off |
 | `make bench`, `make eco-bench` | the testbench's twelve runs on the 1.0 RTL, or the patched bench on the patched RTL, through sign-off |
 | `make synth`, `make place`, `make gds` | release 1.0's flow up to each stage |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis, the cone patch and the ECO stages to GDS |
@@ -302,11 +380,12 @@ tools named in tools/README.rst, Verilator, OpenROAD, KLayout, z3 and
 | `make metal-gds`, `make metal-synth`, `make metal-paths` | release 1.4, the metal-only ECO: the ECO stage on release 1.3's final database to GDS, the twice-patched reference synthesis, and the paths through the changed logic |
 | `make change-list-check`, `make metal-spare-map-check`, `make gds-layers` | release 1.4's change list against the committed spare maps, its spare map against both releases' DEFs, and its GDS against release 1.3's layer by layer |
 | `make metal-bench-checks`, `make any-fault-rtl`, `make any-fault-1.3`, `make any-mutants` | the 1.4 bench on the 1.4 RTL, on release 1.1's RTL, in sign-off's gate simulation of release 1.3's routed netlist, and against mutants of the changed lines |
-| `make lowpower-synth`, `make lowpower-gds`, `make lowpower-equiv-1.4` | release 1.5, the power recovery: the thrice-patched copy and its synthesis with clock gating, the layout stages in build/lowpower/flow to GDS, and its synthesis against release 1.4's RTL |
+| `make lowpower-synth`, `make lowpower-gds`, `make lowpower-equiv-1.4` | release 1.6, the power recovery with the counter repair: the four times patched copy and its synthesis with clock gating, the layout stages in build/lowpower/flow to GDS, and its synthesis against release 1.4's RTL with the repair |
+| `make lowpower-bench`, `make lowpower-copy-reset-1.5` | release 1.6's bench through sign-off, and its `copy_reset` runs on release 1.5's RTL, which pass only if each fails on the counter copies |
 | `make power-report-STAGE` | power of a layout stage (`4_cts`, `final`, ...) on the workload's activity over the locked window, by part, unit and register group; `POWER_FLOW_DIR`, `POWER_DESIGN`, `POWER_SPEF` pick another layout |
-| `make scan-gate-enable`, `make lowpower-spare-map-check`, `make lowpower-clock-picture` | every clock gate's test enable on `scan_en`, release 1.5's spare map, and the picture of its clock tree |
-| `make signoff` | the six releases to GDS, their six sign-off configurations in two lanes side by side, and the project's own checks on the six layouts |
-| `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's, `RELEASE=1.2` for the speed grade's, `RELEASE=1.3` for the compact's, with its spare map, `RELEASE=1.4` for the metal-only revision's, with the spare map of its used spares and the changed-layer list, `RELEASE=1.5` for the power recovery's, with its spare map, after release 1.4's |
+| `make scan-gate-enable`, `make lowpower-spare-map-check`, `make lowpower-clock-picture` | every clock gate's test enable on `scan_en`, release 1.6's spare map, and the picture of its clock tree |
+| `make signoff` | releases 1.0 to 1.4 and 1.6 to GDS, their six sign-off configurations in two lanes side by side, and the project's own checks on the six layouts |
+| `make views`, `make check-views` | release 1.1's hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan description, manifest) and their check; `RELEASE=1.0` for release 1.0's, `RELEASE=1.2` for the speed grade's, `RELEASE=1.3` for the compact's, with its spare map, `RELEASE=1.4` for the metal-only revision's, with the spare map of its used spares and the changed-layer list, `RELEASE=1.6` for release 1.6's, with its spare map, after release 1.4's |
 
 doc/plan.rst is the specification, doc/interface.rst describes the ports and
 registers, doc/integration.rst tells the chip's top level how to use the
