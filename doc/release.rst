@@ -103,7 +103,9 @@ six configurations gave SIGNOFF PASS with the lock and record checks,
 releases 1.0 to 1.4 came out with the same final DEFs as before and release
 1.6 with that of run repair1, and every project script passed
 (runs/clean8.rst). CI on a fresh clone of the same commit with an empty
-HOME passed its 30 steps in 691 s.
+HOME passed its 30 steps in 691 s. The release run, ``signoff run
+signoff/pipal_tja_lowpower.toml --release``, gave SIGNOFF PASS with nothing
+open on the same layout (run repair_release, runs/repair1.rst).
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~

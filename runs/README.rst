@@ -90,6 +90,8 @@ repair1             4e4c686   counter repair,   +42.9     0       +13.4    0    
                               whole sign-off
 repair_drc_seeds    0b3d942   DRC, 11 seeds     --        --      --       --         0       --
                               (1.6)
+repair_release      68b4fa3   release run       +42.9     0       +13.4    0          0       8,849
+                              (1.6)
 clean8              0b3d942   make signoff,     +42.9     0       +13.4    0          0       8,849
                               releases 1.0 to
                               1.4 and 1.6

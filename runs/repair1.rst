@@ -102,6 +102,15 @@ gate simulation                             24 of 24, copy_reset included    24 
 
 The release 1.5 column is runs/lowpower1.rst and its report.
 
+Release run
+-----------
+
+``signoff run signoff/pipal_tja_lowpower.toml -j 8 --release --out
+build/signoff/repair_release`` on the same layout, after commit 68b4fa3 (run
+repair_release): SIGNOFF PASS with nothing open, 30 passed (the record check
+against runs/signoff.csv included, 31 items), in 20 min 36 s
+(runs/repair_release_report.txt).
+
 Project scripts
 ---------------
 

@@ -295,6 +295,8 @@ the known limits below stay open.
   gates' test enables, the floorplan check on the routed layout, the spare
   map and the equivalence of its synthesis to release 1.4's RTL with the
   repair (runs/repair1.rst).
+- The release run `repair_release` gave SIGNOFF PASS with nothing open
+  (runs/repair1.rst).
 - `make views RELEASE=1.6` writes the views with the spare map, and `make
   check-views RELEASE=1.6` passes on them, the LEF equal to release 1.4's
   (runs/views_1.6.txt).
