@@ -53,7 +53,7 @@ Targets and measured figures
 Figures from run repair1 (whole sign-off, final DEF ``42893aa2...``) and
 the project's scripts on it with that run's parasitics (runs/repair1.rst),
 beside release 1.5's from run lowpower1. The DRC row counts the default
-draw of repair1 and the draws of seeds 1 to 11 (runs/repair_drc_seeds.rst).
+draw of repair1 and 33 seeded draws (runs/repair_drc_seeds.rst).
 The SRAMs have typical views only, so every figure that involves their timing or power is an
 estimate.
 
@@ -81,7 +81,7 @@ clock gates, test enable on scan_en        every gate             325 of 325    
 spare cells                                under 2%, within       810 (1.66%), 95.1 um2 (1.08%),  810 (1.67%), 95.1 um2 (1.08%),
                                            15 um                  within 14.4 um                  within 14.4 um
 static IR drop, VDD and VSS (estimate)     <= 3%                  1.19%, 0.85%                    1.19%, 0.85%
-DRC                                        no rule beyond stock   0 markers in 12 draws, 155 of   0 markers in 11 draws, 153 of
+DRC                                        no rule beyond stock   0 markers in 34 draws, 166 of   0 markers in 11 draws, 153 of
                                                                   187 windows                     187 windows
 LVS, routing                               clean                  clean, 0 router violations      clean, 0 router violations
 equivalence to synthesis and RTL           proved                 proved; synthesis also to       proved; synthesis also to
@@ -130,8 +130,8 @@ Known limits
 - The bench runs ``copy_reset`` at ring periods of 4, 16 and 40 ns and at
   ``GRID_ROWS`` 9; the runs at 5, 8, 12, 20, 25, 33 and 37 ns and at 8 and
   10 rows were scratch runs (runs/repair1.rst).
-- The DRC draws reached 155 of the 187 windows; the other 32, 27 of them
-  over the SRAMs, were not checked (runs/repair_drc_seeds.rst).
+- The DRC draws reached 166 of the 187 windows; the other 21, all over
+  the SRAMs, were not checked (runs/repair_drc_seeds.rst).
 - Sizing of the logic, the plan's fourth power lever, was not tried.
 
 Release 1.5

@@ -88,7 +88,7 @@ clean7              6bb2e4d   make signoff,     +40.6     0       +13.7    0    
                               two lanes
 repair1             4e4c686   counter repair,   +42.9     0       +13.4    0          0       8,849
                               whole sign-off
-repair_drc_seeds    0b3d942   DRC, 11 seeds     --        --      --       --         0       --
+repair_drc_seeds    0b3d942   DRC, 33 seeds     --        --      --       --         0       --
                               (1.6)
 repair_release      68b4fa3   release run       +42.9     0       +13.4    0          0       8,849
                               (1.6)

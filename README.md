@@ -73,7 +73,7 @@ every figure that involves their timing or power is an estimate.
 | clock gates with their test enable on `scan_en` (project script) | every gate | 325 of 325 | 325 of 325 | met |
 | spare cells (spare map) | under 2% of count and area, within 15 um | 810 (1.67%), 95.1 um2 (1.08%), within 14.4 um | 810 (1.66%), 95.1 um2 (1.08%), within 14.4 um, 45 clusters | met |
 | static IR drop, VDD and VSS (estimate) | <= 3% | 1.19%, 0.85% | 1.19%, 0.85% | met |
-| DRC | no rule beyond a stock block's | 0 markers in 11 draws, 153 of 187 windows | 0 markers in the default draw (38 windows) | met |
+| DRC | no rule beyond a stock block's | 0 markers in 11 draws, 153 of 187 windows | 0 markers in 34 draws, 166 of 187 windows | met |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | met |
 | equivalence | to synthesis and RTL | proved; synthesis also equal to release 1.4's RTL | proved; synthesis also equal to release 1.4's RTL with the repair | met |
 | throughput, 256 x 256 block pair (locked goal) | <= 1,056 cycles | 1,055.9 | 1,055.9 | met |
@@ -322,8 +322,8 @@ These pass, but rest on less than a full check:
   figure is an estimate.
 - The DRC deck checks a sample of the die (38 of 187 windows a run on the
   compact, 46 of 228 on the larger outline). On release 1.6 the default
-  draw and seeds 1 to 11 were clean and reached 155 windows; the other 32,
-  27 of them over the SRAMs, were not checked (runs/repair_drc_seeds.rst). On release 1.5 the default
+  draw and 33 seeds were clean and reached 166 windows; the other 21, all
+  over the SRAMs, were not checked (runs/repair_drc_seeds.rst). On release 1.5 the default
   draw and seeds 1 to 10 were clean and reached 153 windows; the other 34,
   27 of them over the SRAMs, were not checked (runs/lowpower_release.rst). On release 1.4 the default draw and seeds 1 to 8 were clean, drew all six windows that hold a changed wire and reached 145 windows; the other 42 were not checked (runs/metal_drc_seeds.rst). On release 1.3 the default draw
   and seeds 1 to 18 were clean and reached 163 of the 187 windows; the 24
