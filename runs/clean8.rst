@@ -68,3 +68,7 @@ CI
 of ``make test``, sign-off's bench on release 1.6 and the ``copy_reset``
 runs on release 1.5's RTL included, and passed: 30 passed, 0 failed in
 691 s, while this run's builds and first sign-off runs shared the machine.
+
+``.ci/run`` again on a fresh clone of 73a27a5 (documents and run records
+added to 0b3d942), with an empty HOME and only the end of the DRC draws
+beside it: 30 passed, 0 failed in 535 s.
